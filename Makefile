@@ -175,12 +175,21 @@ model-check:
 NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 
-.PHONY: check-scan check-xprop
+.PHONY: check-scan check-xprop check-tap-bist check-scan-wiring
 check-scan:
 	python3 scripts/scan_shift.py $(NETLIST) --chains $(SCAN_CHAINS)
 
 check-xprop:
 	python3 scripts/xprop_check.py $(NETLIST)
+
+# TAP instructions and a parallel BIST of all 14 macros
+check-tap-bist:
+	python3 scripts/tap_bist_check.py $(NETLIST)
+
+# Scan wiring share of the routed design, and the chains against the chain file
+ROUTED ?= $(BUILD)/5_3_eco.odb
+check-scan-wiring:
+	openroad -python -exit scripts/check_scan_wiring.py $(ROUTED) --chains $(SCAN_CHAINS) 2>&1 | tee $(LOGS)/check_scan_wiring.log
 
 # Whole sign-off of the routed design: every check of the command, power and IR drop on the second workload
 # (parallel BIST), and the project's own netlist checks. Each part runs even when an earlier one fails.
@@ -189,5 +198,5 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	signoff run signoff/$(TOP).toml --only power,ir -D workload=test=bist -D power_mode=bist -j $(THREADS) \
 	  --out build/signoff/$(TOP)-bist || status=1; \
-	$(MAKE) check-scan check-xprop || status=1; \
+	$(MAKE) check-scan check-xprop check-tap-bist check-scan-wiring || status=1; \
 	exit $$status
