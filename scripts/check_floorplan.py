@@ -11,9 +11,12 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from scan_chains import CHAINS, trace_chain
+
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
-CHAINS = 16
 MANUFACTURING_GRID_UM = 0.005
 TOP_LAYER = "TopMetal1"
 SUPPLY_PADS_PER_EDGE = 5
@@ -288,108 +291,28 @@ def check_layers(block, tech, from_def):
                     fail(f"port {bterm.getName()} has a pin on {box.getTechLayer().getName()}")
 
 
-def clock_source(iterm, cache):
-    """Clock port reaching a pin through clock gates, buffers and inverters."""
-    net = iterm.getNet()
-    seen = []
-    while net is not None:
-        name = net.getName()
-        if name in cache:
-            result = cache[name]
-            break
-        seen.append(name)
-        bterms = list(net.getBTerms())
-        if bterms:
-            result = bterms[0].getName()
-            break
-        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-        if not drivers:
-            result = ""
-            break
-        inst = drivers[0].getInst()
-        master = inst.getMaster().getName()
-        if "lgcp" in master:
-            net = inst.findITerm("CLK").getNet()
-        elif re.match(r"^sg13g2_(buf|inv)_", master):
-            net = inst.findITerm("A").getNet()
-        else:
-            result = ""
-            break
-    else:
-        result = ""
-    for name in seen:
-        cache[name] = result
-    return result
-
-
-def chain_loads(net, depth=0):
-    """Input pins on a net, looking through the buffers and delay cells that repair puts on a chain."""
-    loads = []
-    for term in net.getITerms():
-        master = term.getInst().getMaster().getName()
-        if term.getMTerm().getName() == "A" and re.match(r"^sg13g2_(buf_|dlygate)", master) and depth < 16:
-            output = term.getInst().findITerm("X").getNet()
-            if output is not None:
-                loads.extend(chain_loads(output, depth + 1))
-            continue
-        loads.append(term)
-    return loads
-
-
 def check_chains(block):
     cache = {}
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
     on_chains = set()
     lengths = []
     for index in range(CHAINS):
-        bterm = block.findBTerm(f"scan_in[{index}]")
-        if bterm is None or bterm.getNet() is None:
-            fail(f"scan_in[{index}] drives nothing")
+        members = trace_chain(block, index, cache, fail)
+        if members is None:
             continue
-        net = bterm.getNet()
         length = 0
         clock = None
         latch_between = False
-        visited = set()
-        while True:
-            successors = []
-            for term in chain_loads(net):
-                inst = term.getInst()
-                pin = term.getMTerm().getName()
-                master = inst.getMaster().getName()
-                if pin == "SCD" and master.startswith("sg13g2_sdf"):
-                    successors.append(term)
-                elif pin == "D" and master == "sg13g2_dllrq_1" and inst.getName().startswith("scan_lockup"):
-                    successors.append(term)
-            outputs = [b.getName() for b in net.getBTerms() if b.getName().startswith("scan_out")]
-            if outputs:
-                if outputs != [f"scan_out[{index}]"]:
-                    fail(f"chain {index} ends on {outputs}")
-                if successors:
-                    fail(f"chain {index} goes on past scan_out[{index}]")
-                break
-            if len(successors) != 1:
-                fail(f"chain {index} has {len(successors)} successors after {length} flops on net {net.getName()}")
-                break
-            inst = successors[0].getInst()
-            if inst.getName() in visited:
-                fail(f"chain {index} loops at {inst.getName()}")
-                break
-            visited.add(inst.getName())
-            if inst.getMaster().getName() == "sg13g2_dllrq_1":
+        for name, domain, _ in members:
+            if domain == "lockup":
                 latch_between = True
-            else:
-                domain = clock_source(inst.findITerm("CLK"), cache)
-                if clock is not None and domain != clock and not latch_between:
-                    fail(f"chain {index} passes from {clock} to {domain} at {inst.getName()} without a lockup latch")
-                clock = domain
-                latch_between = False
-                length += 1
-                on_chains.add(inst.getName())
-            net = inst.findITerm("Q").getNet()
-            if net is None:
-                fail(f"chain {index} stops at {inst.getName()}, whose Q drives nothing")
-                break
+                continue
+            if clock is not None and domain != clock and not latch_between:
+                fail(f"chain {index} passes from {clock} to {domain} at {name} without a lockup latch")
+            clock = domain
+            latch_between = False
+            length += 1
+            on_chains.add(name)
         lengths.append(length)
     missing = scan_flops - on_chains
     if missing:

@@ -21,6 +21,7 @@ read, or a chain that differs from the chain file fails.
 
 import argparse
 import heapq
+import os
 import re
 import sys
 import traceback
@@ -29,9 +30,11 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from scan_chains import CHAINS, is_lockup, trace_chains
+
 LIMIT_PERCENT = 5.0
-CHAINS = 16
-LOCKUP_MASTER = "sg13g2_dllrq_1"
 REPEATER = re.compile(r"^sg13g2_(buf_|inv_|dlygate)")
 
 failures = []
@@ -263,10 +266,6 @@ def is_supply(net):
     return net.getSigType() in ("POWER", "GROUND")
 
 
-def is_lockup(inst):
-    return inst.getMaster().getName() == LOCKUP_MASTER and inst.getName().startswith("scan_lockup")
-
-
 def is_scan_input(term):
     if isinstance(term, odb.dbBTerm):
         return term.getName().startswith("scan_out")
@@ -353,98 +352,6 @@ def test_mode_net(block):
 
 # Chains
 
-def clock_source(term, cache):
-    """Clock port reaching a pin through clock gates, buffers and inverters, or an empty string."""
-    net = term.getNet()
-    seen = []
-    result = ""
-    while net is not None:
-        name = net.getName()
-        if name in cache:
-            result = cache[name]
-            break
-        seen.append(name)
-        bterms = list(net.getBTerms())
-        if bterms:
-            result = bterms[0].getName()
-            break
-        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
-        if len(drivers) != 1:
-            break
-        inst = drivers[0].getInst()
-        master = inst.getMaster().getName()
-        if "lgcp" in master:
-            net = inst.findITerm("CLK").getNet()
-        elif re.match(r"^sg13g2_(buf|inv)_", master):
-            net = inst.findITerm("A").getNet()
-        else:
-            break
-    for name in seen:
-        cache[name] = result
-    return result
-
-
-def chain_successors(net, depth=0):
-    """Scan inputs and scan_out ports on a net, looking through the buffers and delay cells that repair puts there."""
-    found = []
-    outputs = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
-    for term in net.getITerms():
-        if not term.isInputSignal():
-            continue
-        inst = term.getInst()
-        master = inst.getMaster().getName()
-        pin = term.getMTerm().getName()
-        if pin == "A" and re.match(r"^sg13g2_(buf_|dlygate)", master) and depth < 16:
-            output = inst.findITerm("X").getNet()
-            if output is not None:
-                more, ports = chain_successors(output, depth + 1)
-                found += more
-                outputs += ports
-        elif (pin == "SCD" and master.startswith("sg13g2_sdf")) or (pin == "D" and is_lockup(inst)):
-            found.append(term)
-    return found, outputs
-
-
-def trace_chains(block):
-    """Each chain from scan_in[i] to scan_out[i], as (instance, clock, None) or (latch, 'lockup', launching clock)."""
-    cache = {}
-    chains = {}
-    for index in range(CHAINS):
-        bterm = block.findBTerm(f"scan_in[{index}]")
-        if bterm is None or bterm.getNet() is None:
-            fail(f"scan_in[{index}] drives nothing")
-            continue
-        net = bterm.getNet()
-        members = []
-        visited = set()
-        while True:
-            successors, outputs = chain_successors(net)
-            if outputs:
-                if outputs != [f"scan_out[{index}]"]:
-                    fail(f"chain {index} ends on {outputs}")
-                if successors:
-                    fail(f"chain {index} goes on past scan_out[{index}]")
-                break
-            if len(successors) != 1:
-                fail(f"chain {index} has {len(successors)} successors after {len(members)} cells on net {net.getName()}")
-                break
-            inst = successors[0].getInst()
-            if inst.getName() in visited:
-                fail(f"chain {index} loops at {inst.getName()}")
-                break
-            visited.add(inst.getName())
-            if is_lockup(inst):
-                members.append((inst.getName(), "lockup", clock_source(inst.findITerm("GATE_N"), cache)))
-            else:
-                members.append((inst.getName(), clock_source(inst.findITerm("CLK"), cache), None))
-            net = inst.findITerm("Q").getNet()
-            if net is None:
-                fail(f"chain {index} stops at {inst.getName()}, whose Q drives nothing")
-                break
-        chains[index] = members
-    return chains
-
-
 def read_chain_file(path):
     """Summary rows and shift order of the chain file that the scan stage writes."""
     summary = {}
@@ -486,7 +393,7 @@ def read_chain_file(path):
 
 
 def check_chains(block, chain_file):
-    chains = trace_chains(block)
+    chains = trace_chains(block, fail)
     lengths = {index: sum(1 for _, kind, _ in members if kind != "lockup") for index, members in chains.items()}
     for index, members in sorted(chains.items()):
         latches = [name for name, kind, _ in members if kind == "lockup"]

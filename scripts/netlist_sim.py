@@ -9,6 +9,7 @@ import time
 from pathlib import Path
 
 SRAM_MODELS = [Path("tb/models/bangor_sram_model.sv"), *sorted(Path("tb/models").glob("RM_IHPSG13_*.sv"))]
+BENCH_INCLUDES = Path("tests/common")
 FLOP = re.compile(r"^(\s*)(sg13g2_s?df\w+)(\s)", re.MULTILINE)
 CLOCK_TO_Q_NS = 0.1
 
@@ -108,7 +109,8 @@ def simulate(bench, top, files, work, plusargs, timeout):
     image = work / f"{top}.vvp"
     compile_log = work / f"{top}.compile.log"
     start = time.monotonic()
-    command = ["iverilog", "-g2012", "-s", top, "-o", str(image), str(bench), *map(str, files)]
+    command = ["iverilog", "-g2012", "-I", str(BENCH_INCLUDES), "-s", top, "-o", str(image), str(bench),
+               *map(str, files)]
     result = subprocess.run(command, capture_output=True, text=True)
     compile_log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:

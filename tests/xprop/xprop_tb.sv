@@ -7,38 +7,13 @@ module xprop_tb;
   localparam realtime END_TIME = 2600ns;
 
   // Ports
-  logic core_clk = 1'b0;
   logic core_rst_n;
-  logic ring_clk = 1'b0;
   logic ring_rst_n;
-  logic tap_tck = 1'b0;
-  logic tap_tms = 1'b1;
-  logic tap_tdi = 1'b0;
   logic tap_trst_n;
-  logic tap_tdo;
-  logic tap_tdo_en;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  wire [15:0] scan_out;
-  logic cell_in_valid = 1'b0;
-  logic cell_in_ready;
-  logic [9:0] cell_in_i = '0;
-  logic [9:0] cell_in_q = '0;
-  logic cell_in_symbol_start = 1'b0;
-  logic cell_in_frame_start = 1'b0;
-  logic carrier_out_valid;
   logic carrier_out_ready = 1'b1;
-  logic [15:0] carrier_out_i;
-  logic [15:0] carrier_out_q;
-  logic carrier_out_reserved;
-  logic carrier_out_symbol_start;
-  logic carrier_out_frame_start;
-  logic ring_in_valid = 1'b0;
-  logic [31:0] ring_in_data = '0;
-  logic ring_out_valid;
-  logic [31:0] ring_out_data;
 
-  bangor_fb dut (.*);
+  `include "bangor_fb_ports.svh"
 
   // Functional clocks
   always #5.5555 core_clk = !core_clk;
