@@ -33,7 +33,7 @@ OPENROAD = BUILD_DIR=$(BUILD) THREADS=$(THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) 
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan pdn place scan cts route gds views ci-flow check-floorplan clean-flow test early model-check signoff FORCE
+.PHONY: all synth floorplan pdn place scan cts route gds views ci-flow check-floorplan probe-route clean-flow test early model-check signoff FORCE
 all: gds
 
 # Stamp: sha256 of the named files and of the settings in the second argument
@@ -152,6 +152,13 @@ ci-flow: check-floorplan
 
 check-floorplan: $(BUILD)/3_3_place_detail.odb
 	openroad -python -exit scripts/check_floorplan.py $< 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Global route of a saved stage with given reductions, to judge a placement: make probe-route STAGE=3_3_place_detail
+STAGE ?= 3_3_place_detail
+ADJUSTMENTS ?= 0.65 0.5 0.15
+probe-route:
+	BUILD_DIR=$(BUILD)/probe_$(STAGE) THREADS=$(THREADS) PROBE_DB=$(BUILD)/$(STAGE).odb PROBE_OUT=$(BUILD)/probe_$(STAGE) \
+	ADJUSTMENTS="$(ADJUSTMENTS)" openroad -no_init -exit $(FLOW)/probe_route.tcl 2>&1 | tee $(LOGS)/probe_$(STAGE).log
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v

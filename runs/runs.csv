@@ -7,3 +7,9 @@ r05,2026-12-20,7e26c30,placement,26846,52.02,-0.113,-0.113,,,,542673,flat synthe
 r06,2026-12-20,da6f76a,clock tree,26846,,-0.040,-0.071,,,,,SRAM clocks 0.44 to 0.71 ns ahead of the register mean; 1242 hold buffers
 r07,2026-12-20,working tree after da6f76a,global route,26846,62.5,0.102,0,0.07,4,,652362,reductions 0.1/0.05/0 left 4 overflows; repaired on global-route parasitics
 r08,2026-12-20,working tree after e8727d4,detailed route,26846,,,,,,23503,,stopped after three passes (64825 to 25799 to 23503 markers); shorts in channel B
+r09a,2026-12-20,working tree after 2044499,placement and global-route probe,26846,52.02,-0.113,-0.113,,386,,,r05 placement again; probe overflow with the kit's reductions
+r09b,2026-12-20,working tree after 2044499,placement and global-route probe,26846,52.0,-0.007,-0.007,,146,,,partial blockage of 45% over channel B during global placement; kept
+r09c,2026-12-20,working tree after 2044499,placement and global-route probe,26846,52.0,-1.041,-2.775,,261,,,channel A 96 um and B 55 um with the channel B blockage
+r09d,2026-12-20,working tree after 2044499,placement and global-route probe,26846,57.34,0.037,0,,1412,,,as r09c with repeaters on wires over 500 um
+r09e,2026-12-20,working tree after 2044499,placement and global-route probe,26846,52.63,-0.026,-0.026,,399,,,as r09c with blockages over both channels
+r09f,2026-12-20,working tree after 2044499,global placement,26846,,-1.247,-49.457,,,,,channels 80 and 70 um with blockages over both; stopped

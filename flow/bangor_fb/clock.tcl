@@ -5,57 +5,6 @@ set started [clock seconds]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
-# Tie cells
-# Synthesis leaves one tie cell for each constant, whose net reaches every reset pin without a reset and the SRAMs'
-# unused bit masks across the whole block. Its loads are grouped by 40 um squares into ties of 8 loads at most.
-# repair_tie_fanout gives every load a tie of its own, which crowds the alignment buffer past legalization.
-set dbu [$block getDbUnitsPerMicron]
-set square [expr {round(40.0 * $dbu)}]
-set ties 0
-foreach net [$block getNets] {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {$driver eq "" || [llength $loads] <= 8} continue
-  set master [[$driver getInst] getMaster]
-  if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
-  set squares {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    dict lappend squares "[expr {$x / $square}],[expr {$y / $square}]" [list $x $y $iterm]
-  }
-  dict for {key members} $squares {
-    for {set start 0} {$start < [llength $members]} {incr start 8} {
-      set group [lrange $members $start [expr {$start + 7}]]
-      set name "[$net getName]_tie_$ties"
-      set tie [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      [$tie findITerm [[$driver getMTerm] getName]] connect $output
-      set sum_x 0
-      set sum_y 0
-      foreach member $group {
-        lassign $member x y iterm
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $output
-      }
-      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $tie setPlacementStatus PLACED
-      incr ties
-    }
-  }
-  if {[llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-  }
-}
-puts "tie cells: $ties"
-global_connect
-detailed_placement
-
 # Scan nets joined after the first repair
 estimate_parasitics -placement
 repair_design
@@ -356,7 +305,7 @@ close $report
 # Setup, then hold at both corners
 # Setup reads worse on global-route parasitics than here, mostly on long nets through channel B, so it is repaired
 # towards a margin of 0.6 ns. The gather of the read data across the macro array stops short of it.
-repair_timing -setup -setup_margin 0.6
+repair_timing -setup -setup_margin 0.6 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/4_cts.check_placement.rpt

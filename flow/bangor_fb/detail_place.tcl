@@ -11,7 +11,7 @@ detailed_placement
 # Legalizing moves the buffers that repair left over the macros into the channels, which can stretch their nets, so
 # setup is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build/reports/3_3_place_detail.check_placement.rpt

@@ -24,7 +24,7 @@ repair_antennas -ratio_margin 10
 
 # Timing repair on the extracted parasitics
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 

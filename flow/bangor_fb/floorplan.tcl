@@ -179,20 +179,32 @@ proc east_macros {core_x1} {
 
 # Outline: the core width that gives the target utilization of the free area
 set utilization 0.52
-set core_height [expr {$core_y1 - $core_y0}]
-set core_x1 [expr {$array_x1 + 1000.0}]
-for {set step 0} {$step < 6} {incr step} {
-  set blocked [union_area [keepouts $core_x1] [list $core_x0 $core_y0 $core_x1 $core_y1]]
-  set core_width [expr {($cell_area / $utilization + $blocked) / $core_height}]
-  set core_x1 [expr {$core_x0 + ceil($core_width / $site_width) * $site_width}]
-}
 set east_strip_min [expr {2 * $halo + $pilot_width}]
-if {$core_x1 - $array_x1 < $east_strip_min} {
-  puts "WARNING: the cell area is too small for the target utilization; the east strip is widened to its minimum"
-  set core_x1 [expr {$core_x0 + ceil(($array_x1 + $east_strip_min - $core_x0) / $site_width) * $site_width}]
+
+# The narrowest core whose free area holds the cells at the target, found by bisection over whole sites. The keep-out
+# of a narrow sliver makes the free area jump, so a fixed-point iteration can swing between two widths.
+proc free_area_at {core_x1} {
+  global core_x0 core_y0 core_y1
+  set blocked [union_area [keepouts $core_x1] [list $core_x0 $core_y0 $core_x1 $core_y1]]
+  return [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
 }
+set low [expr {int(ceil(($array_x1 + $east_strip_min - $core_x0) / $site_width))}]
+set high [expr {int(ceil(($array_x1 + 1500.0 - $core_x0) / $site_width))}]
+if {[free_area_at [expr {$core_x0 + $low * $site_width}]] >= $cell_area / $utilization} {
+  puts "WARNING: the cell area is too small for the target utilization; the east strip is set to its minimum"
+  set high $low
+}
+while {$high - $low > 1} {
+  set middle [expr {($low + $high) / 2}]
+  if {[free_area_at [expr {$core_x0 + $middle * $site_width}]] >= $cell_area / $utilization} {
+    set high $middle
+  } else {
+    set low $middle
+  }
+}
+set core_x1 [expr {$core_x0 + $high * $site_width}]
 set die_width [expr {$core_x1 + 10 * $site_width}]
-set free_area [expr {($core_x1 - $core_x0) * $core_height - [union_area [keepouts $core_x1] [list $core_x0 $core_y0 $core_x1 $core_y1]]}]
+set free_area [free_area_at $core_x1]
 puts [format "outline %.2f x %.2f um, cell area %.0f um2, free area %.0f um2, utilization %.1f%%, east strip %.1f um" \
   $die_width $die_height $cell_area $free_area [expr {100 * $cell_area / $free_area}] [expr {$core_x1 - $array_x1}]]
 

@@ -28,7 +28,7 @@ report_stage_timing 5_1_grt_before_repair
 report_corners
 
 # Repair on global-route parasitics
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
