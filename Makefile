@@ -8,6 +8,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# Detailed routing is most of the run time, so it gets more threads; both counts are fixed so that runs repeat
+ROUTE_THREADS ?= 12
 TIMING_DRIVEN ?= 1
 
 TOP := bangor_fb
@@ -112,7 +114,7 @@ $(STAMPS)/route.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< $(FLOW)/route.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
-	$(OPENROAD) $(FLOW)/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) openroad -no_init -exit $(FLOW)/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Antenna diodes and timing repair on the routed database
 $(STAMPS)/eco.sha: $(BUILD)/5_2_route.odb FORCE
@@ -156,9 +158,10 @@ check-floorplan: $(BUILD)/3_3_place_detail.odb
 # Global route of a saved stage with given reductions, to judge a placement: make probe-route STAGE=3_3_place_detail
 STAGE ?= 3_3_place_detail
 ADJUSTMENTS ?= 0.65 0.5 0.15
+PROBE_ROUNDS ?= 10
 probe-route:
 	BUILD_DIR=$(BUILD)/probe_$(STAGE) THREADS=$(THREADS) PROBE_DB=$(BUILD)/$(STAGE).odb PROBE_OUT=$(BUILD)/probe_$(STAGE) \
-	ADJUSTMENTS="$(ADJUSTMENTS)" openroad -no_init -exit $(FLOW)/probe_route.tcl 2>&1 | tee $(LOGS)/probe_$(STAGE).log
+	ADJUSTMENTS="$(ADJUSTMENTS)" PROBE_ROUNDS=$(PROBE_ROUNDS) openroad -no_init -exit $(FLOW)/probe_route.tcl 2>&1 | tee $(LOGS)/probe_$(STAGE).log
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v

@@ -223,6 +223,13 @@ grid, and no repeater can sit over a macro. A 3 mm Metal5 route costs under 1 ns
 gather nets may cross. Signal routing stops at TopMetal1. TopMetal2 belongs to the chip. Macros lie on the
 manufacturing grid in R0 or MX only.
 
+The channels carry the memory ports and the traffic along the array, so they must not fill up with other logic.
+Left alone, the placer spread half of the alignment buffer along channel B, and the clock tree and hold buffers then
+covered 78% of it, which the detailed router could not finish (runs r07 and r08). During global placement a partial
+blockage of 45% over channel B therefore holds its logic to the memory ports of pairs 4 and 5, and the alignment
+buffer goes to the east strip. Channel B is then about 28% covered. We also tried wider channels and a blockage over
+channel A, and each did worse (run r09).
+
 Power
 -----
 

@@ -8,14 +8,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # TopMetal2 belongs to the chip grid, so signals stop at TopMetal1
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Channel B holds the alignment buffer at a local density near 80%, beside the pins of four macros and the clock
-# root. With reductions of 0.65 on Metal2 and 0.5 on Metal3 it overflowed by 5,600 after five rounds, and with 0.2
-# and 0.15 still by 247 after ten, while the detours of longer runs cost up to 2.5 ns of setup. Every later
-# incremental route then spent many minutes on that overflow. With these reductions it fell to 4 in thirty rounds,
-# which the detailed router clears.
-set_global_routing_layer_adjustment Metal2 0.1
-set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+# Reductions
+# With channel B kept free at placement (run r09), the clock-tree database still overflowed by 719 with the kit's
+# reductions (0.65, 0.5, 0.15) and by 154 with 0.4, 0.3 and 0.1 after ten rounds, in channel A and at the macros'
+# edges (run r10). These smaller ones leave the detailed router the rest of the channel tracks.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 file delete $build/reports/5_1_grt.congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_grt.congestion.rpt -verbose \
   -allow_congestion
