@@ -13,3 +13,4 @@ r09c,2026-12-20,working tree after 2044499,placement and global-route probe,2684
 r09d,2026-12-20,working tree after 2044499,placement and global-route probe,26846,57.34,0.037,0,,1412,,,as r09c with repeaters on wires over 500 um
 r09e,2026-12-20,working tree after 2044499,placement and global-route probe,26846,52.63,-0.026,-0.026,,399,,,as r09c with blockages over both channels
 r09f,2026-12-20,working tree after 2044499,global placement,26846,,-1.247,-49.457,,,,,channels 80 and 70 um with blockages over both; stopped
+r10,2026-12-20,ff51a42,ECO stage (detailed route clean),26846,,-2.740,-90.1,0.051,20,0,,global route 20 overflows; detailed route 53149 to 0 markers in 19 passes; extracted setup -4.259 before ECO repair

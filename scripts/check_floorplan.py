@@ -18,6 +18,7 @@ from scan_chains import CHAINS, trace_chain
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 MANUFACTURING_GRID_UM = 0.005
+TRACK_PITCH_UM = 0.42
 TOP_LAYER = "TopMetal1"
 SUPPLY_PADS_PER_EDGE = 5
 MACRO_ROWS = {
@@ -97,8 +98,11 @@ def check_macros(block, dbu):
             fail(f"{name}: orientation {inst.getOrient()}, not R0 or MX")
         if x0 % grid or y0 % grid:
             fail(f"{name}: ({x0 / dbu}, {y0 / dbu}) is off the {MANUFACTURING_GRID_UM} um manufacturing grid")
-        if (x0 - origin_x) % site.getWidth() or (y0 - origin_y) % site.getHeight():
-            fail(f"{name}: ({x0 / dbu}, {y0 / dbu}) is off the placement grid")
+        pin_edge = y1 if inst.getOrient() == "MX" else y0
+        if (x0 - origin_x) % site.getWidth():
+            fail(f"{name}: ({x0 / dbu}, {y0 / dbu}) is off the site grid")
+        if pin_edge % round(TRACK_PITCH_UM * dbu):
+            fail(f"{name}: its pin edge at y {pin_edge / dbu} is off the {TRACK_PITCH_UM} um horizontal tracks")
         if x0 < core.xMin() or y0 < core.yMin() or x1 > core.xMax() or y1 > core.yMax():
             fail(f"{name}: outside the core")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):

@@ -7,6 +7,7 @@ read_verilog $build/1_synth.v
 link_design $top
 read_constraints $sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/lib/wire_rc.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -124,6 +125,12 @@ set channel_a 80.0
 set back_gap $halo
 set row_y(bottom) [snap [expr {$core_y0 + $channel_b}] $core_y0 $row_height]
 set row_y(middle) [snap [expr {$row_y(bottom) + $symbol_height + $back_gap}] $core_y0 $row_height]
+# The middle row is mirrored, so its pins lie on its top edge. The macro is 626.7 um tall, which is no multiple of the
+# 0.42 um track pitch, so on a row boundary those pins sit 0.06 um off the horizontal tracks, and the detailed router
+# left its last spacing faults at them (run r10). The row is lowered until its pin edge is on a track.
+set track_pitch 0.42
+set pin_edge [expr {$row_y(middle) + $symbol_height}]
+set row_y(middle) [expr {$row_y(middle) - ($pin_edge - floor($pin_edge / $track_pitch + 1e-6) * $track_pitch)}]
 set row_y(top) [snap [expr {$row_y(middle) + $symbol_height + $channel_a}] $core_y0 $row_height]
 set core_y1 [snap [expr {$row_y(top) + $symbol_height}] $core_y0 $row_height]
 set die_height [expr {$core_y1 + 2 * $row_height}]

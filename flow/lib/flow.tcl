@@ -47,6 +47,7 @@ proc load_stage {odb} {
   read_timing_views $::macros
   read_constraints $::sdc
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/lib/wire_rc.tcl
 }
 
 proc save_stage {name} {
@@ -66,11 +67,12 @@ proc report_stage_timing {name} {
   puts [format "%s timing (slow): setup WNS %.3f ns, TNS %.3f ns" $name [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
 
-# Macros inside the core, on the manufacturing grid and the placement grid, in R0 or MX, and apart
+# Macros inside the core, on the manufacturing grid, the site grid and the tracks, in R0 or MX, and apart
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+  set track [expr {round(0.42 * [$block getDbUnitsPerMicron])}]
   set row [lindex [$block getRows] 0]
   set site [$row getSite]
   lassign [$row getOrigin] origin_x origin_y
@@ -89,8 +91,10 @@ proc check_macros {} {
       puts "macro $name is off the manufacturing grid"
       incr faults
     }
-    if {($x0 - $origin_x) % [$site getWidth] || ($y0 - $origin_y) % [$site getHeight]} {
-      puts "macro $name is off the placement grid"
+    # Pins on the edge that the orientation turns to the logic, on a horizontal track
+    set pin_edge [expr {[$inst getOrient] eq "MX" ? $y1 : $y0}]
+    if {($x0 - $origin_x) % [$site getWidth] || $pin_edge % $track} {
+      puts "macro $name is off the site grid or its pin edge off the tracks"
       incr faults
     }
     if {[$inst getOrient] ni {R0 MX}} {

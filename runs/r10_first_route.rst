@@ -1,0 +1,96 @@
+r10: clock tree, routing and the ECO stage on the placement of r09
+===================================================================
+
+The placement of r09 (partial blockage over channel B, commit 75f1ce0) went through the clock stage, global and
+detailed routing and the ECO stage with the committed scripts, at 8 threads and 12 for routing.
+
+Clock tree. The stage took 121 s. The SRAM branch arrives 0.42 to 0.76 ns ahead of the mean register arrival
+(4.641 ns at the slow corner), and the hold repair needed 459 buffers, against 1,242 in r06.
+
+.. code-block:: text
+
+   core_clk registers: 4560, mean arrival 4.641 ns at the slow corner
+   u_symbol_port_b0_m4.g_sram.u_sram.u_macro     A_CLK 3.962 ns, 0.679 ns ahead
+   u_pilot_port.g_sram.u_sram.u_macro            A_CLK 4.223 ns, 0.418 ns ahead
+   [INFO RSZ-0032] Inserted 459 hold buffers.
+   4_cts timing (slow): setup WNS 0.029 ns, TNS 0.000 ns
+
+Global routing. We first routed the clock-tree database with a probe (``make probe-route``, ten extra rounds). The
+kit's reductions (0.65 on Metal2, 0.5 on Metal3 and 0.15 above) left 719 overflows, and 0.4, 0.3 and 0.1 left 154, in
+channel A (83), channel B (42) and at the macros' edges (29). The stage therefore uses 0.2, 0.15 and 0.05 with thirty
+rounds, which left 20 overflows (Metal3 9, Metal5 11) in 14.5 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          267510        124413           46.51%             0 /  0 /  0
+   Metal3          340630        195885           57.51%             1 /  0 /  9
+   Metal4          320787         90904           28.34%             0 /  0 /  0
+   Metal5         1317572        217369           16.50%             1 /  0 / 11
+   TopMetal1       238406          9689            4.06%             0 /  0 /  0
+   Total          2484905        638260           25.69%             2 /  0 / 20
+
+Setup read -1.718 ns on global-route parasitics before repair and -0.831 ns after it and 57 hold buffers. Unlike
+r08, the detailed router converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - r08 (channel B 78% full)
+     - r10
+   * - 0
+     - 64,825
+     - 53,149
+   * - 1
+     - 25,799
+     - 19,318
+   * - 2
+     - 23,503, stopped
+     - 17,960
+   * - 3
+     -
+     - 1,717
+   * - 5
+     -
+     - 613
+   * - 9
+     -
+     - 207
+   * - 14 to 17
+     -
+     - 77, 16, 6, 4
+   * - 18
+     -
+     - 0
+
+Detailed routing ended clean after 19 passes, in about 75 minutes at 12 threads. Its last markers, from pass 5 on,
+lay along the top edge of the middle macro row: shorts of Metal4 and Metal5 wires with the macros' Metal4 supply
+pins and the macro grid, where the mirrored row's pins face channel A. That row's pin edge sits 0.06 um off the
+0.42 um horizontal tracks, because the macro is 626.7 um tall, while the two unmirrored rows have theirs on a track.
+
+Extraction. The ECO stage extracts the routed layout before repair, and there setup read -4.259 ns (TNS -779.8 ns)
+at the slow corner, against -0.831 ns on global-route parasitics:
+
+.. code-block:: text
+
+   5_3_eco_before timing (slow): setup WNS -4.259 ns, TNS -779.832 ns
+   2.64   14.31 ^ _37936_/Y (sg13g2_o21ai_1)        780 um across channel B
+   3.14   17.45 v _37937_/Y (sg13g2_nand2_2)        1,350 um from channel B to channel A
+   1.60   19.05 ^ _37938_/Y (sg13g2_a221oi_1)
+   0.00   19.67 v read_cell[11]_reg/D (sg13g2_sdfrbpq_1)
+
+The nets of the read gather cross the macro array, and the estimate gave them a third of the capacitance that
+extraction finds (0.08 against 0.23 pF for the 780 um net). A fit of per-layer resistance and capacitance over the
+4,057 routed nets of 200 um or more (``scripts/correlate_rc.py``) showed why: the platform's estimate gives Metal5,
+which carries 1.4 m of the 3.1 m of wire, half the capacitance that extraction finds.
+
+.. code-block:: text
+
+   set_layer_rc -layer Metal3 -resistance 4.39277E-01 -capacitance 2.46454E-04   (platform 1.83E-04)
+   set_layer_rc -layer Metal5 -resistance 4.18915E-01 -capacitance 1.83392E-04   (platform 8.57E-05)
+
+The ECO stage can only resize there, since no buffer can stand over the macros, and it brought setup to -2.740 ns
+with 599 resized cells. The fitted values now stand in ``flow/lib/wire_rc.tcl`` for every estimate from placement
+on, so that repair before routing sees these nets as they will be. Run r11 repeats the flow with them and with the
+mirrored row's pin edge moved onto a track.
