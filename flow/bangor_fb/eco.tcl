@@ -19,8 +19,10 @@ foreach inst [$block getInsts] {
 }
 
 # Antenna diodes, judged on the routed wires
+# Diodes only: jumper insertion rewrites the wires of routed nets that no cell change marks, and left diagonal
+# segments that stopped the detailed router (DRT-1010, run r10).
 remove_fillers
-repair_antennas -ratio_margin 10
+repair_antennas -ratio_margin 10 -diode_only
 
 # Timing repair on the extracted parasitics
 global_route -start_incremental
