@@ -191,8 +191,8 @@ Cells beyond the last data carrier are not output.
 Gain is applied to I and Q alike: ``out = saturate16((v * GAIN + 512) >>> 10)``, where v is the 12-bit value before
 gain, ``>>>`` shifts arithmetically, and saturate16 clips to -32768 and 32767. A GAIN of 1024 is unity.
 
-Latency and rate. The read path is seven core cycles from the carrier counter to the east output register with
-``carrier_out_ready`` high, against the limit of eight. The first bin of a symbol is offered at the latest 40 cycles
+Latency and rate. The read path is eight core cycles from the carrier counter to the east output register with
+``carrier_out_ready`` high, which is the limit. The first bin of a symbol is offered at the latest 40 cycles
 after the symbol's last cell was taken, provided the previous symbol has been fully output. The block can output one
 bin per cycle, so a 32K symbol (32,768 bins) takes about 32,800 cycles. Backpressure never loses a bin: the carrier
 counter stops while the output alignment buffer is too full to take every carrier in flight.

@@ -74,7 +74,9 @@ with toggle 0 is always valid and the one with toggle 1 may be skipped. Taking b
 one or two addresses a cycle, so neither side waits for addresses after the first few cycles of a symbol.
 
 Read path. The IFFT sizes its buffering to this latency, which must be at most 8 cycles from the carrier counter to
-the east output register without backpressure. The design uses seven.
+the east output register without backpressure. The design uses all eight. The first layout (run r10) had the bank,
+slot and macro selects in one cycle, and the gather then crossed the macro array with up to 4.3 ns of setup missing,
+so each pair now registers its own selection next to its pins and the macro select takes the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +92,14 @@ the east output register without backpressure. The design uses seven.
    * - 3
      - read capture register in each memory port, next to the macro's pins
    * - 4
-     - gathered cell: six local 128-to-64 bank selects, then 6:1 macro and 3:1 slot select
+     - pair cell: in each pair, the 128-to-64 bank select and the 3:1 slot select, registered next to its pins
    * - 5
-     - merge with pilot or null value, gain product
+     - gathered cell: 6:1 macro select
    * - 6
-     - rounding and saturation
+     - merge with pilot or null value, gain product
    * - 7
+     - rounding and saturation
+   * - 8
      - east output register, through the alignment buffer when it is not empty
 
 SRAM read capture. The 2048x64 macro gives read data 9.05 ns after its clock at the slow corner and 3.35 ns at the

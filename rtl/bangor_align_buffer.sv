@@ -7,7 +7,7 @@ module bangor_align_buffer #(
   input  logic                           scan_en,
   input  logic                           flush,              // BIST stop: drop every stored carrier
 
-  // Carrier at edge 6
+  // Carrier at edge 7
   input  logic                           result_valid,
   input  logic [15:0]                    result_i,
   input  logic [15:0]                    result_q,
@@ -18,7 +18,7 @@ module bangor_align_buffer #(
   // Free entries, for the sequencer's credit count
   output logic [$clog2(ALIGN_DEPTH):0]   free_count,
 
-  // East output register (edge 7)
+  // East output register (edge 8)
   output logic                           carrier_out_valid,
   input  logic                           carrier_out_ready,
   output logic [15:0]                    carrier_out_i,

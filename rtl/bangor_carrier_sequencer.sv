@@ -1,4 +1,4 @@
-// Carrier sequencer: bank handover, read issue and carrier control for edges 0 to 4
+// Carrier sequencer: bank handover, read issue and carrier control for edges 0 to 5
 //
 // We wait for the bank we read next to be full, copy its descriptor and restart the pilot unit and the read
 // interleaver, then take the pilot unit's classification of every bin of the symbol. Each data carrier with
@@ -83,9 +83,9 @@ module bangor_carrier_sequencer
   logic [1:0]                release_now;
   logic [1:0]                release_next;
 
-  logic [2:0]                in_flight;
-  logic [6:0]                stage_valid;
-  logic [CONTROL_WIDTH-1:0]  stage_control [5];
+  logic [3:0]                in_flight;
+  logic [7:0]                stage_valid;
+  logic [CONTROL_WIDTH-1:0]  stage_control [6];
   logic [CONTROL_WIDTH-1:0]  entering_control;
 
   // Handover
@@ -129,7 +129,7 @@ module bangor_carrier_sequencer
   assign last_read_index = symbol_cell_count - 15'd1;
 
   // Advance
-  // The buffer count and the in-flight count change together when a carrier leaves edge 6, so comparing
+  // The buffer count and the in-flight count change together when a carrier leaves edge 7, so comparing
   // the two registers is exact: every carrier that enters edge 0 has an entry waiting for it.
   assign need_read = (class_kind == CLASS_DATA) && reads_remaining;
   assign credit = (COUNT_WIDTH'(in_flight) < free_count);
@@ -177,7 +177,7 @@ module bangor_carrier_sequencer
     end
   end
 
-  // Carrier control, edges 0 to 4
+  // Carrier control, edges 0 to 5
   // Data carriers beyond the cell count and reserved tones carry zero, like nulls.
   assign entering_control = {
     symbol_first && symbol_frame_start,
@@ -192,10 +192,10 @@ module bangor_carrier_sequencer
       stage_valid <= '0;
       in_flight <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], advance};
-      if (advance && !stage_valid[6]) begin
+      stage_valid <= {stage_valid[6:0], advance};
+      if (advance && !stage_valid[7]) begin
         in_flight <= in_flight + 1'b1;
-      end else if (stage_valid[6] && !advance) begin
+      end else if (stage_valid[7] && !advance) begin
         in_flight <= in_flight - 1'b1;
       end
     end
@@ -205,21 +205,21 @@ module bangor_carrier_sequencer
     if (advance) begin
       stage_control[0] <= entering_control;
     end
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       stage_control[stage] <= stage_control[stage - 1];
     end
   end
 
-  // The gain goes with bin 0 of each symbol. It is taken from the working copy when bin 0 enters edge 4,
-  // at least three cycles after the handover, and holds for the rest of the symbol.
+  // The gain goes with bin 0 of each symbol. It is taken from the working copy when bin 0 enters edge 5,
+  // at least four cycles after the handover, and holds for the rest of the symbol.
   always_ff @(posedge clk) begin
-    if (stage_valid[3] && stage_control[3][14]) begin
+    if (stage_valid[4] && stage_control[4][14]) begin
       carrier_gain <= symbol_config.gain;
     end
   end
 
-  assign carrier_valid = stage_valid[4];
-  assign {carrier_frame_start, carrier_symbol_start, carrier_reserved, carrier_value, carrier_use_data} = stage_control[4];
+  assign carrier_valid = stage_valid[5];
+  assign {carrier_frame_start, carrier_symbol_start, carrier_reserved, carrier_value, carrier_use_data} = stage_control[5];
 
   assign datapath_idle = (in_flight == '0);
 

@@ -605,10 +605,10 @@ module bangor_fb
   );
 
   // Read-path latency
-  // A data bin issued at edge 0 has its cell and control at edge 4 and its result at edge 6, and it is in the east
-  // output register at edge 7 when the alignment buffer was empty and the output free. The checker drives nothing,
+  // A data bin issued at edge 0 has its cell and control at edge 5 and its result at edge 7, and it is in the east
+  // output register at edge 8 when the alignment buffer was empty and the output free. The checker drives nothing,
   // so synthesis removes it with the assertions.
-  logic [6:0] issue_history;
+  logic [7:0] issue_history;
   logic       east_free;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -616,11 +616,11 @@ module bangor_fb
       issue_history <= '0;
       east_free <= 1'b0;
     end else begin
-      issue_history <= {issue_history[5:0], read_issue};
+      issue_history <= {issue_history[6:0], read_issue};
       east_free <= free_count == ($clog2(ALIGN_DEPTH) + 1)'(ALIGN_DEPTH) && (carrier_out_ready || !carrier_out_valid);
-      assert (!issue_history[3] || (read_cell_valid && carrier_valid)) else $error("read data missed edge 4");
-      assert (!issue_history[5] || result_valid) else $error("carrier missed edge 6");
-      assert (!(issue_history[6] && east_free && !bist_active) || carrier_out_valid) else $error("carrier missed edge 7");
+      assert (!issue_history[4] || (read_cell_valid && carrier_valid)) else $error("read data missed edge 5");
+      assert (!issue_history[6] || result_valid) else $error("carrier missed edge 7");
+      assert (!(issue_history[7] && east_free && !bist_active) || carrier_out_valid) else $error("carrier missed edge 8");
     end
   end
 

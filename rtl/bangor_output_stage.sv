@@ -3,7 +3,7 @@ module bangor_output_stage (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Carrier at edge 4, aligned with read_cell
+  // Carrier at edge 5, aligned with read_cell
   input  logic        carrier_valid,
   input  logic        carrier_use_data,     // 1: value is read_cell, 0: value is carrier_value
   input  logic [11:0] carrier_value,        // pilot +/-A or zero, real part only
@@ -13,7 +13,7 @@ module bangor_output_stage (
   input  logic [15:0] carrier_gain,         // unsigned, 1024 is unity
   input  logic [19:0] read_cell,            // {q, i}, 10 bits each
 
-  // Carrier at edge 6
+  // Carrier at edge 7
   output logic        result_valid,
   output logic [15:0] result_i,
   output logic [15:0] result_q,

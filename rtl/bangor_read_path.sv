@@ -1,8 +1,9 @@
 // The read path turns a read of the carrier sequencer into word, macro, slot and bank at edge 1,
 // and that register drives the macro pins of the bank being read. The memory ports capture the
-// words at edge 3, and at edge 4 we select bank within each macro pair, slot within the word and
-// then macro, four cycles after the read with no stall. Read-form symbols take their positions
-// from our own interleaver, restarted at each symbol start from the descriptor of that bank.
+// words at edge 3. At edge 4 each macro pair registers its own bank and slot select next to its
+// pins, and at edge 5 we select the macro, five cycles after the read with no stall. Read-form
+// symbols take their positions from our own interleaver, restarted at each symbol start from the
+// descriptor of that bank.
 
 module bangor_read_path
   import bangor_fb_pkg::*;
@@ -28,7 +29,7 @@ module bangor_read_path
   output logic [11:0]           read_enable,
   input  logic [11:0][63:0]     symbol_read_data,
 
-  // gathered cell (edge 4)
+  // gathered cell (edge 5)
   output logic [19:0]           read_cell,
   output logic                  read_cell_valid,
   output logic                  read_path_idle
@@ -57,6 +58,9 @@ module bangor_read_path
 
   logic [5:0][63:0] pair_word;
   logic [5:0][19:0] pair_cell;
+  logic [5:0][19:0] pair_cell_held;
+  logic             select_valid;
+  logic [2:0]       select_macro;
   logic [19:0]      gathered_cell;
 
   // Interleaver form of the symbol being read
@@ -132,41 +136,60 @@ module bangor_read_path
     capture_slot <= memory_slot;
   end
 
-  // Pair, slot and macro select
+  // Pair and slot select, edge 4
   // Each pair holds the same cells in both banks and sits on one channel, so the bank and slot
-  // selects stay local and only 20 bits per pair travel to the macro select.
+  // selects stay local and only 20 bits per pair travel to the macro select. Registering them at
+  // the pair takes the crossing of the macro array out of the select cycle (run r10).
   for (genvar m = 0; m < 6; m++) begin : g_pair
     assign pair_word[m] = capture_bank ? symbol_read_data[m + 6] : symbol_read_data[m];
     assign pair_cell[m] = (capture_slot == 2'd0) ? pair_word[m][19:0] :
                           ((capture_slot == 2'd1) ? pair_word[m][39:20] : pair_word[m][59:40]);
+
+    always_ff @(posedge clk) begin
+      if (capture_valid) begin
+        pair_cell_held[m] <= pair_cell[m];
+      end
+    end
   end
 
-  always_comb begin
-    case (capture_macro)
-      3'd0: gathered_cell = pair_cell[0];
-      3'd1: gathered_cell = pair_cell[1];
-      3'd2: gathered_cell = pair_cell[2];
-      3'd3: gathered_cell = pair_cell[3];
-      3'd4: gathered_cell = pair_cell[4];
-      default: gathered_cell = pair_cell[5];
-    endcase
-  end
-
-  // Edge 4, gathered cell
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_cell_valid <= 1'b0;
+      select_valid <= 1'b0;
     end else begin
-      read_cell_valid <= capture_valid;
+      select_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
+    select_macro <= capture_macro;
+  end
+
+  // Macro select, edge 5
+  always_comb begin
+    case (select_macro)
+      3'd0: gathered_cell = pair_cell_held[0];
+      3'd1: gathered_cell = pair_cell_held[1];
+      3'd2: gathered_cell = pair_cell_held[2];
+      3'd3: gathered_cell = pair_cell_held[3];
+      3'd4: gathered_cell = pair_cell_held[4];
+      default: gathered_cell = pair_cell_held[5];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_cell_valid <= 1'b0;
+    end else begin
+      read_cell_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
       read_cell <= gathered_cell;
     end
   end
 
-  assign read_path_idle = !access_valid && !memory_valid && !capture_valid && !read_cell_valid;
+  assign read_path_idle = !access_valid && !memory_valid && !capture_valid && !select_valid && !read_cell_valid;
 
 endmodule
