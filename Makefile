@@ -118,17 +118,21 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 
 # Antenna diodes and timing repair on the routed database
 $(STAMPS)/eco.sha: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
+	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
 
+# Extraction rewrites the wires it reads, so the routed database is extracted in a session of its own
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
-	$(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_NAME=5_3_eco_before $(OPENROAD) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	$(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log
 
-$(STAMPS)/final.sha: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$< $(FLOW)/final.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
+# FINAL_FROM=5_2_route takes the routed database to the final stage without the ECO stage
+FINAL_FROM ?= 5_3_eco
+$(STAMPS)/final.sha: $(BUILD)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$< $(FLOW)/final.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),FINAL_FROM=$(FINAL_FROM))
 
 # The .lyt finds its LEFs relative to the DEF's folder, so the DEF is streamed from where it was written
 $(BUILD)/6_final.gds: $(STAMPS)/final.sha
-	$(OPENROAD) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	FINAL_FROM=$(FINAL_FROM) $(OPENROAD) $(FLOW)/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_LEFS) --reference-dir $(BUILD) --map-files $(PLATFORM)/sg13g2.map
@@ -197,7 +201,7 @@ check-tap-bist:
 	python3 scripts/tap_bist_check.py $(NETLIST)
 
 # Scan wiring share of the routed design, and the chains against the chain file
-ROUTED ?= $(BUILD)/5_3_eco.odb
+ROUTED ?= $(BUILD)/$(FINAL_FROM).odb
 check-scan-wiring:
 	openroad -python -exit scripts/check_scan_wiring.py $(ROUTED) --chains $(SCAN_CHAINS) 2>&1 | tee $(LOGS)/check_scan_wiring.log
 

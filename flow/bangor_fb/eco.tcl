@@ -7,8 +7,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 
-# Parasitics of the routed layout
-read_extracted_parasitics 5_3_eco_before
+# Parasitics of the routed layout, extracted by extract.tcl in a session of its own
+# Extraction drops the router's patches from the wires it reads, and the detailed route below then stopped on the
+# diagonal segments left behind (DRT-1010, run r10).
+read_saved_parasitics 5_3_eco_before
 
 report_stage_timing 5_3_eco_before
 report_corners

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, and timing on extracted parasitics
 source flow/bangor_fb/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_3_eco.odb
+load_stage $build/$::env(FINAL_FROM).odb
 set started [clock seconds]
 
 # Extraction drops the router's patches, so the layout files are written ahead of it

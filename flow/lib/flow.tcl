@@ -153,6 +153,17 @@ proc read_extracted_parasitics {name} {
   foreach corner {slow fast} { read_spef -corner $corner $::build/$name.$corner.spef }
 }
 
+# Parasitics that read_extracted_parasitics wrote in another session
+proc read_saved_parasitics {name} {
+  foreach corner {slow fast} {
+    set file $::build/$name.$corner.spef
+    if {![file exists $file]} { flow_error "no parasitics in $file" }
+    read_spef -corner $corner $file
+  }
+  read_constraints $::sdc
+  foreach corner {slow fast} { read_spef -corner $corner $::build/$name.$corner.spef }
+}
+
 # Worst setup and hold slack at each corner
 proc report_corners {} {
   foreach corner {slow fast} {
