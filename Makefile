@@ -136,9 +136,9 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_LEFS) --reference-dir $(BUILD) --map-files $(PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -rd allow_empty='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(LOGS)/6_final.log
 	klayout -zz -rd gds=$@ -rd layers=$(PLATFORM)/sg13g2.lyp -rd image=$(BUILD)/reports/layout.png \
 	  -r $(FLOW)/layout_picture.py 2>&1 | tee -a $(LOGS)/6_final.log
