@@ -37,6 +37,8 @@ odb::dbBlockage_destroy $channel_b
 # Synthesis leaves one tie cell for each constant, whose net reaches every reset pin without a reset and the SRAMs'
 # unused bit masks across the whole block. Its loads are grouped by 40 um squares into ties of 8 loads at most.
 # repair_tie_fanout gives every load a tie of its own, which crowds the alignment buffer past legalization.
+# New ties are named after their cell, since a constant net can carry a port's name (scan_out[0]), and names with
+# brackets that are no bus bit lost their parasitics in the SPEF (run r10).
 set square [expr {round(40.0 * $dbu)}]
 set ties 0
 foreach net [$block getNets] {
@@ -56,7 +58,7 @@ foreach net [$block getNets] {
   dict for {key members} $squares {
     for {set start 0} {$start < [llength $members]} {incr start 8} {
       set group [lrange $members $start [expr {$start + 7}]]
-      set name "[$net getName]_tie_$ties"
+      set name "[string map {sg13g2_ {}} [$master getName]]_$ties"
       set tie [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block "${name}_net"]
       [$tie findITerm [[$driver getMTerm] getName]] connect $output

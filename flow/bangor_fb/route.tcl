@@ -27,6 +27,8 @@ report_stage_timing 5_1_grt_before_repair
 report_corners
 
 # Repair on global-route parasitics
+# Slew and capacitance first: in run r10 the fanout trees of the read gather's selects came out up to 6.4 ns slow.
+repair_design
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
