@@ -42,8 +42,10 @@ set core [$block getCoreArea]
 set segments 10
 set gap [expr {round(12.0 * $dbu)}]
 set pad_width [expr {round(30.0 * $dbu)}]
-set edges [list south [expr {round(0.8 * $dbu)}] [expr {[$core yMin] - round(2.2 * $dbu)}] VDD \
-                north [expr {[$core yMax] + round(2.2 * $dbu)}] [expr {[$die yMax] - round(0.8 * $dbu)}] VSS]
+# The bars keep 1.8 um from the core, since the grid's straps of the other supply end 0.63 um outside it and
+# TopMetal1 needs 1.64 um of space (TM1.b, run r10).
+set edges [list south [expr {round(0.8 * $dbu)}] [expr {[$core yMin] - round(2.45 * $dbu)}] VDD \
+                north [expr {[$core yMax] + round(2.45 * $dbu)}] [expr {[$die yMax] - round(0.8 * $dbu)}] VSS]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
@@ -69,8 +71,9 @@ set width [expr {[$die xMax] - [$die xMin]}]
 foreach {edge y0 y1 first} $edges {
   for {set segment 0} {$segment < $segments} {incr segment} {
     set net_name [expr {($segment % 2 == 0) == ($first eq "VDD") ? "VDD" : "VSS"}]
-    set x0 [expr {[$die xMin] + $segment * $width / $segments + ($segment > 0 ? $gap / 2 : round(0.8 * $dbu))}]
-    set x1 [expr {[$die xMin] + ($segment + 1) * $width / $segments - ($segment < $segments - 1 ? $gap / 2 : round(0.8 * $dbu))}]
+    # Segment ends and pads on a 10 nm grid; a tenth of the die width is not on the 5 nm drawing grid (run r10)
+    set x0 [expr {10 * (([$die xMin] + $segment * $width / $segments + ($segment > 0 ? $gap / 2 : round(0.8 * $dbu))) / 10)}]
+    set x1 [expr {10 * (([$die xMin] + ($segment + 1) * $width / $segments - ($segment < $segments - 1 ? $gap / 2 : round(0.8 * $dbu))) / 10)}]
     odb::dbSBox_create $swire($net_name) $layer $x0 $y0 $x1 $y1 STRIPE
     foreach strap $straps($net_name) {
       lassign $strap sx0 sx1 sy0 sy1
@@ -81,7 +84,7 @@ foreach {edge y0 y1 first} $edges {
         odb::dbSBox_create $swire($net_name) $layer $sx0 $sy1 $sx1 $y1 STRIPE
       }
     }
-    set center [expr {($x0 + $x1) / 2}]
+    set center [expr {10 * (($x0 + $x1) / 20)}]
     set pin [odb::dbBPin_create $terminal($net_name)]
     odb::dbBox_create $pin $layer [expr {$center - $pad_width / 2}] $y0 [expr {$center + $pad_width / 2}] $y1
     $pin setPlacementStatus FIRM
