@@ -94,3 +94,95 @@ The ECO stage can only resize there, since no buffer can stand over the macros, 
 with 599 resized cells. The fitted values now stand in ``flow/lib/wire_rc.tcl`` for every estimate from placement
 on, so that repair before routing sees these nets as they will be. Run r11 repeats the flow with them and with the
 mirrored row's pin edge moved onto a track.
+
+ECO and final stage. The ECO stage's detailed route then stopped on 53 diagonal wire segments (DRT-1010), also with
+jumper insertion turned off: extraction drops the router's patches from the wires it reads, in the same session. The
+routed database therefore went to the final stage without the ECO stage (``make gds FINAL_FROM=5_2_route`` on a
+checkout of ff51a42), and the ECO stage now reads parasitics that a session of its own extracted.
+
+Sign-off. The whole command ran on that layout (``signoff run signoff/bangor_fb.toml --record``, 39 minutes at 8
+jobs), followed by power and IR drop on parallel BIST and the project's netlist checks:
+
+.. code-block:: text
+
+   PASS design size structure placement bench grid crossings equiv corners coverage constrained exceptions
+        sdc macros gatesim routing lvs rtl goals
+   FAIL antenna      369 nets break an antenna rule
+   FAIL parasitics   27 of 34996 loaded nets have no or partial parasitics: scan_out[0]_tie_949_net ...
+   FAIL electrical   slew/func/slow: 774 pins over; capacitance/func/slow: 168 pins over
+   FAIL slack        67 of 84 items passed
+   FAIL clocks       slew/func/typ: 546.08 ps (at most 150), 244 of 5230 pins over
+   FAIL drc          TM1.b 49, topmetal1_drw_Offgrid 64, topmetal1_pin_Offgrid 64
+   ERROR power, ir   the parasitics do not fit the layout (instance scan_out\[0\]_tie_949:L_LO not found)
+   OPEN mutants      24 of 30 caught
+
+.. list-table:: Worst slack of each mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Worst hold
+     - Recovery
+   * - func, bist
+     - slow
+     - -4.259
+     - -774.0
+     - -0.031
+     - -0.711
+   * - func, bist
+     - typical
+     - +1.419
+     - 0
+     - -0.005
+     - +3.700
+   * - func, bist
+     - fast
+     - +3.689
+     - 0
+     - -0.101
+     - +6.174
+   * - capture
+     - slow, typical, fast
+     - -4.259, +1.419, +3.689
+     - -774.0, 0, 0
+     - -0.031, -0.005, -0.101
+     - +2.088, +5.661, +7.690
+   * - shift
+     - slow, typical, fast
+     - +4.207, +7.115, +8.715
+     - 0
+     - -3.106, -2.024, -1.444
+     - +2.088, +5.661, +7.690
+
+The shift-mode hold misses are on 102 functional D pins and one clock-gate enable of ``core_clk`` flops fed from
+``ring_clk`` flops. The ``core_clk`` tree arrives about 5.1 ns after its port, 3.8 ns after the ``ring_clk`` tree,
+partly through 15 delay buffers that the tree builder put at its root. No scan input misses.
+
+Power and IR drop were measured on a copy of the final database in which only the 27 tie instances and nets were
+renamed (``-D stage=6_final_named``), since the run itself could not read their parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power at typical
+     - Of it, macros
+     - Static drop
+   * - 32K traffic
+     - 30.63 mW
+     - 6.37 mW
+     - 0.50% (5.98 mV)
+   * - Parallel BIST on all 14 macros
+     - 46.34 mW
+     - 30.86 mW
+     - 0.39% (4.66 mV)
+
+Parallel BIST draws more power, but 32K traffic gives the larger drop, both well within 1.6%. The project's netlist
+checks on the final netlist passed scan shift (16 chains, 96 bits at each output), the X check (1,245 samples), and
+TAP and BIST (IDCODE, BYPASS, SCAN, 20,487 BIST cycles, all 364 result bits zero). The scan wiring check failed:
+6.71% of 4,672 mm of routed signal wire, against 5%.
+
+Not run: the ECO stage's repairs, the strict antenna deck, and the hand-off views. ``runs/signoff.csv`` holds this
+run's recorded figures, as written by ``--record``.
