@@ -199,9 +199,10 @@ nearest a macro array comes to twice as wide as tall at that utilization, since 
 The first floorplan is sized from the trial placement's cell area and the final one from the routed area.
 
 The floorplan script derives the outline from the synthesized cell area, with scan flops, lockup latches and an
-allowance of 10% for the buffers that repair adds after placement. For the current netlist it gives a die of
-3585.12 x 2060.10 um (7.39 mm2), an east strip of 307.5 um and 52.0% of the free area, and the placed design measures
-52.02% (run r05).
+allowance of 10% for the buffers that repair adds after placement. For the frozen RTL it gives a die of
+3596.64 x 2060.10 um (7.41 mm2), an east strip of 319.0 um and 52.0% of the free area, and the placed design measures
+52.15% (run r11). The middle row is mirrored, so it sits 0.06 um below its row boundary to put its pin edge on a
+horizontal track.
 
 .. code-block:: text
 

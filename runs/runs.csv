@@ -15,3 +15,4 @@ r09e,2026-12-20,working tree after 2044499,placement and global-route probe,2684
 r09f,2026-12-20,working tree after 2044499,global placement,26846,,-1.247,-49.457,,,,,channels 80 and 70 um with blockages over both; stopped
 r10,2026-12-20,ff51a42,ECO stage (detailed route clean),26846,,-2.740,-90.1,0.051,20,0,,global route 20 overflows; detailed route 53149 to 0 markers in 19 passes; extracted setup -4.259 before ECO repair
 r10s,2026-12-20,ff51a42,sign-off of the routed database (final stage from 5_2_route),26846,,-4.259,-774.0,-3.106,,177,647242,DRC 177 shapes in the supply bars; antenna 369 nets; power 30.63 and 46.34 mW; IR 0.50 and 0.39%; scan wiring 6.71%
+r11,2026-12-20,c49bdc0,sign-off of the routed database (final stage from 5_2_route),27212,52.15,-2.888,-472.7,-3.007,0,,,GRT overflow 0; detailed route 14 passes; select broadcast to the pair registers; power 31.75 and 47.58 mW; IR 0.56 and 0.45%

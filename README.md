@@ -12,10 +12,10 @@ full scan (16 chains) and the memory BIST of all 14 SRAMs. It is built flat in I
 The picture shows the GDS of run r10: the twelve symbol SRAMs in three rows, the two position SRAMs on the east edge,
 and the supply grid over the standard cells in the channels and strips.
 
-**Status: not signed off.** The RTL is frozen (see below). The first whole sign-off ran on the routed layout of run
-r10 (commit ff51a42, taken to the final stage from the routed database), and it fails on setup, hold, antennas,
-slew and clock slew, as listed in the table and in `signoff/pending`. The RTL change and the flow fixes that these
-failures called for are committed, and run r11 repeats the flow with them.
+**Status: not signed off.** The RTL is frozen (see below). The whole sign-off has run on the routed layouts of runs
+r10 and r11, and it fails on setup, hold, recovery, antennas, slew, clock slew and the tie nets' parasitics, as
+listed in the table and in `signoff/pending`. The flow fixes that r10 called for after r11 started (ECO stage, tie
+names, slew repair, supply bars) are committed but have not yet run end to end.
 
 ## RTL freeze
 
@@ -36,38 +36,39 @@ freeze, had 3585.12 x 2060.10 um.
 
 ## Targets and results
 
-Figures from the sign-off run on the layout of run r10 (commit ff51a42) unless the row says otherwise.
+Run r10 is the first whole sign-off (commit ff51a42, the RTL before the freeze). Run r11 is the frozen RTL (commit
+c49bdc0). Both went from the routed database to the final stage without the ECO stage.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | r10 (ff51a42) | r11 (c49bdc0, frozen RTL) |
 |---|---|---|---|
-| Throughput, sustained 32K | at most 6 cycles per carrier | 1.000 | bench `workload`, c49bdc0 |
-| BIST run, all 14 macros | at most 30,000 core cycles | 20,487 | bench `bist`, c49bdc0; gate netlist of r10 |
-| Read-path latency | at most 8 cycles | 8, held by the checker in the top in every bench run | bench, c49bdc0 |
-| Size | about 30,000 cells | 27,212 cells at synthesis (24,395 without buffers and ties), `ALIGN_DEPTH` 48; the planned size is corrected | r11, c49bdc0 |
-| Utilization of the free area | 52% | 52.0% at the floorplan, 52.33% placed (r11 placement with fitted estimates, 4a04455) | r10, r11 |
-| Scan chains | 16, lengths within one flop | 16 of 301 to 302, 6 lockup latches | r10 |
-| Scan wiring | under 5% of signal wirelength | 6.71% (313 of 4,672 mm): scan enable tree 137 mm, scan branches of shared nets 110 mm, port nets 36 mm, chain links 29 mm | r10 |
-| Setup, slow corner, every mode | closes | func, capture and bist -4.259 ns (514 endpoints, read gather); shift +4.207 ns | r10, ff51a42 |
-| Setup of the frozen RTL | closes | +0.018 ns after repair on global-route parasitics | r11, c49bdc0 |
-| Hold, every mode and corner | closes | func and capture -0.101 ns (fast, 10 endpoints); shift -3.106 ns (slow, 102 D pins and one clock-gate enable) | r10 |
-| Recovery | closes | -0.711 ns (func and bist, slow, 19 endpoints) | r10 |
-| Clock slew at typical | at most 150 ps | 546 ps, 244 of 5,230 clock pins over | r10 |
-| Slew and capacitance | Liberty's | 774 pins over their slew limit at slow, 168 over capacitance | r10 |
-| Antennas | none | 369 nets | r10 |
-| DRC, LVS | clean | DRC: TM1.b at 49 places and 128 TopMetal1 shapes off the 5 nm grid, all in the supply bars and pads (fixed in 89daca2, not run again); LVS clean | r10 |
-| Routing | no marker, open or short | clean, 0 router markers | r10 |
-| Power, 32K traffic | | 30.63 mW at typical (macros 6.37, clock 10.08) | r10 |
-| Power, parallel BIST | | 46.34 mW at typical (macros 30.86, clock 9.99) | r10 |
-| Static IR drop | 1.6% at the workload's power | 0.50% (5.98 mV) on 32K traffic, 0.39% (4.66 mV) on parallel BIST, fed at the ten pads of each rail | r10 |
-| Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `make test`, c49bdc0 |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), 19 of 20 | `make test`, c49bdc0 |
-| Gate simulation | bench on the synthesized and final netlists | passes | r10 |
-| Equivalence, RTL match, structure, crossings | | pass | r10 |
+| Throughput, sustained 32K | at most 6 cycles per carrier | 1.000 | 1.000 |
+| BIST run, all 14 macros | at most 30,000 core cycles | 20,487, also on the final gate netlist | 20,487 |
+| Read-path latency | at most 8 cycles | 7 | 8, held by the checker in the top in every bench run |
+| Size | about 30,000 cells | 26,846 at synthesis | 27,212 at synthesis (24,395 without buffers and ties), `ALIGN_DEPTH` 48; the planned size is corrected |
+| Utilization of the free area | 52% | 52.0% at the floorplan | 52.0% at the floorplan, 52.15% placed |
+| Scan chains | 16, lengths within one flop | 16 of 301 to 302, 6 lockup latches | 16 of 301 to 302 |
+| Scan wiring | under 5% of signal wirelength | 6.71% (313 of 4,672 mm): scan enable tree 137 mm, scan branches 110 mm, port nets 36 mm, chain links 29 mm | not measured |
+| Setup, slow corner | closes | -4.259 ns in func, capture and bist (514 endpoints, read gather); shift +4.207 ns | -2.888 ns (467 endpoints, bank select broadcast); shift +3.504 ns |
+| Hold | closes | func -0.101 ns (fast, 10 endpoints); shift -3.106 ns (slow, 102 D pins, one clock-gate enable) | func -0.216 ns (fast, 180 endpoints); shift -3.007 ns; output hold -0.072 ns |
+| Recovery | closes | -0.711 ns (19 endpoints) | -0.611 ns (90 endpoints) |
+| Clock slew at typical | at most 150 ps | 546 ps, 244 of 5,230 clock pins over | 880 ps, 134 of 5,369 over |
+| Slew and capacitance | Liberty's | 774 pins over slew, 168 over capacitance at slow | 681 over slew, 169 over capacitance |
+| Antennas | none | 369 nets | 362 nets |
+| DRC | clean | TM1.b at 49 places and 128 TopMetal1 shapes off the 5 nm grid, all in the supply bars and pads (fixed in 89daca2, not run again) | R11DRC |
+| LVS, routing | clean | clean, 0 router markers | R11LVS |
+| Power, 32K traffic | | 30.63 mW at typical (macros 6.37, clock 10.08) | 31.75 mW (macros 6.37, clock 10.82) |
+| Power, parallel BIST | | 46.34 mW at typical (macros 30.86, clock 9.99) | 47.58 mW (macros 30.86, clock 10.73) |
+| Static IR drop, fed at the ten pads of each rail | 1.6% at the workload's power | 0.50% (5.98 mV) on traffic, 0.39% (4.66 mV) on BIST | 0.56% (6.71 mV) on traffic, 0.45% (5.45 mV) on BIST |
+| Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | 24 of 30 (open), 19 of 20 |
+| Gate simulation, equivalence, RTL match, structure, crossings | pass | pass | R11GATE |
 
 ## Open items
 
-- Setup on the read gather (r10): fixed in the RTL (c49bdc0) and in the estimates (4a04455); r11 reached +0.018 ns
-  at global route, and its routed figures are not in yet.
+- Setup: r10's read gather crossed the macro array within one cycle (-4.259 ns). The frozen RTL registers each
+  pair's selection at its pins, and r11's worst path is now the bank select's broadcast to those registers
+  (-2.888 ns), which a copy of the select registered at each pair would remove. That change needs r11's report as
+  its reason under the freeze.
 - Hold in shift mode (r10): 102 functional D pins and one clock-gate enable of `core_clk` flops fed from `ring_clk`
   flops miss by up to 3.1 ns, because the `core_clk` tree arrives about 3.8 ns after the `ring_clk` tree. Scan
   enable holds every scan flop on its scan input in shift mode, so these D pins capture nothing then, but sign-off
