@@ -114,3 +114,13 @@ on a copy with only those names changed:
      - 47.58 mW
      - 30.86 mW
      - 0.45% (5.45 mV)
+
+Of the other checks, design, size, structure, placement, bench, grid, equiv, crossings, corners, coverage,
+constrained, exceptions, sdc, gatesim, macros, routing, rtl, lvs and goals pass. DRC fails on the same supply-bar
+rules as r10 (TM1.b at 50 places, 128 TopMetal1 shapes off grid), since this checkout predates that fix, and record
+fails because c49bdc0 holds no recorded figures. The netlist checks pass scan shift (16 chains of 310 to 311 flops,
+5 lockup latches), the X check and TAP and BIST (20,487 cycles). Scan wiring is 6.98% of the routed signal wire.
+
+ECO stage. The fixed ECO stage (extraction in a session of its own, diodes only) was started on r11's routed
+database as a test: it inserted 1,004 diodes and 373 hold buffers, resized 707 cells and brought setup from -2.888
+to -2.139 ns on extracted parasitics, and its detailed route passed the point where r10's had stopped on DRT-1010.

@@ -46,22 +46,23 @@ c49bdc0). Both went from the routed database to the final stage without the ECO 
 | Read-path latency | at most 8 cycles | 7 | 8, held by the checker in the top in every bench run |
 | Size | about 30,000 cells | 26,846 at synthesis | 27,212 at synthesis (24,395 without buffers and ties), `ALIGN_DEPTH` 48; the planned size is corrected |
 | Utilization of the free area | 52% | 52.0% at the floorplan | 52.0% at the floorplan, 52.15% placed |
-| Scan chains | 16, lengths within one flop | 16 of 301 to 302, 6 lockup latches | 16 of 301 to 302 |
-| Scan wiring | under 5% of signal wirelength | 6.71% (313 of 4,672 mm): scan enable tree 137 mm, scan branches 110 mm, port nets 36 mm, chain links 29 mm | not measured |
+| Scan chains | 16, lengths within one flop | 16 of 301 to 302, 6 lockup latches | 16 of 310 to 311, 5 lockup latches |
+| Scan wiring | under 5% of signal wirelength | 6.71% (313 of 4,672 mm): scan enable tree 137 mm, scan branches 110 mm, port nets 36 mm, chain links 29 mm | 6.98%: scan enable tree 140 mm, scan branches 112 mm, port nets 38 mm, chain links 23 mm |
 | Setup, slow corner | closes | -4.259 ns in func, capture and bist (514 endpoints, read gather); shift +4.207 ns | -2.888 ns (467 endpoints, bank select broadcast); shift +3.504 ns |
 | Hold | closes | func -0.101 ns (fast, 10 endpoints); shift -3.106 ns (slow, 102 D pins, one clock-gate enable) | func -0.216 ns (fast, 180 endpoints); shift -3.007 ns; output hold -0.072 ns |
 | Recovery | closes | -0.711 ns (19 endpoints) | -0.611 ns (90 endpoints) |
 | Clock slew at typical | at most 150 ps | 546 ps, 244 of 5,230 clock pins over | 880 ps, 134 of 5,369 over |
 | Slew and capacitance | Liberty's | 774 pins over slew, 168 over capacitance at slow | 681 over slew, 169 over capacitance |
 | Antennas | none | 369 nets | 362 nets |
-| DRC | clean | TM1.b at 49 places and 128 TopMetal1 shapes off the 5 nm grid, all in the supply bars and pads (fixed in 89daca2, not run again) | R11DRC |
-| LVS, routing | clean | clean, 0 router markers | R11LVS |
+| DRC | clean | TM1.b at 49 places and 128 TopMetal1 shapes off the 5 nm grid, all in the supply bars and pads (fixed in 89daca2, not run again) | the same three rules: TM1.b at 50 places, 128 shapes off grid |
+| LVS, routing | clean | clean, 0 router markers | clean, 0 router markers |
 | Power, 32K traffic | | 30.63 mW at typical (macros 6.37, clock 10.08) | 31.75 mW (macros 6.37, clock 10.82) |
 | Power, parallel BIST | | 46.34 mW at typical (macros 30.86, clock 9.99) | 47.58 mW (macros 30.86, clock 10.73) |
 | Static IR drop, fed at the ten pads of each rail | 1.6% at the workload's power | 0.50% (5.98 mV) on traffic, 0.39% (4.66 mV) on BIST | 0.56% (6.71 mV) on traffic, 0.45% (5.45 mV) on BIST |
 | Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | 24 of 30 (open), 19 of 20 |
-| Gate simulation, equivalence, RTL match, structure, crossings | pass | pass | R11GATE |
+| Gate simulation, equivalence, RTL match, structure, crossings | pass | pass | pass |
+| Netlist checks: scan shift, X after reset, TAP and BIST | pass | pass | pass |
 
 ## Open items
 
