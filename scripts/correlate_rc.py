@@ -5,49 +5,30 @@ Run as: openroad -python -exit scripts/correlate_rc.py ROUTED.odb EXTRACTED.spef
 The SPEF must be the nominal extraction of the same routed database.
 """
 
+import os
 import re
 import sys
 
 import numpy
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from routed_wire import read_wire
+
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 MIN_LENGTH_UM = 200.0
 
 
 def layer_lengths(net, dbu):
-    """Routed centre-line length per layer, in um, from the wire's paths."""
-    lengths = dict.fromkeys(LAYERS, 0.0)
-    vias = 0
-    wire = net.getWire()
-    if wire is None:
+    """Routed centre-line length per layer, in um, and the number of vias, or None for a net without wire."""
+    wire = read_wire(net)
+    if wire.problem:
+        sys.exit(f"correlate_rc: the wire of {net.getName()} can't be read: {wire.problem}")
+    if not wire.routed():
         return None, 0
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    previous = None
-    points = {}
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.PATH:
-            layer = decoder.getLayer().getName()
-            previous = None
-        elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
-            layer = decoder.getLayer().getName()
-            previous = points.get(decoder.getJunctionValue())
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            x, y = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
-            if previous is not None and layer in lengths:
-                lengths[layer] += (abs(x - previous[0]) + abs(y - previous[1])) / dbu
-            previous = (x, y)
-            points[decoder.getJunctionId()] = previous
-        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            vias += 1
-            layer = decoder.getLayer().getName()
-            points[decoder.getJunctionId()] = previous
-    return lengths, vias
+    by_layer = wire.length_by_layer()
+    return {layer: by_layer.get(layer, 0) / dbu for layer in LAYERS}, len(wire.vias)
 
 
 def read_spef(path):

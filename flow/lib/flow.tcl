@@ -147,13 +147,11 @@ proc read_extracted_parasitics {name} {
     set file [open $::build/$name.$corner.spef w]
     puts -nonewline $file $scaled
     close $file
-    read_spef -corner $corner $::build/$name.$corner.spef
   }
-  read_constraints $::sdc
-  foreach corner {slow fast} { read_spef -corner $corner $::build/$name.$corner.spef }
+  read_saved_parasitics $name
 }
 
-# Parasitics that read_extracted_parasitics wrote in another session
+# Parasitics that read_extracted_parasitics wrote, in this session or another
 proc read_saved_parasitics {name} {
   foreach corner {slow fast} {
     set file $::build/$name.$corner.spef
