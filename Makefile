@@ -104,10 +104,12 @@ route: $(BUILD)/5_3_eco.odb
 gds: $(BUILD)/6_final.gds
 
 $(STAMPS)/clock.sha: $(BUILD)/3_3_place_detail.odb FORCE
-	$(call stamp,$< $(FLOW)/clock.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
+	$(call stamp,$< $(FLOW)/clock.tcl $(FLOW)/clock_shift.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) constraints/shift.sdc,)
 
+# The shift mode's hold repair reads its own constraints, so it runs in a session of its own
 $(BUILD)/4_cts.odb: $(STAMPS)/clock.sha
 	$(OPENROAD) $(FLOW)/clock.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(OPENROAD) $(FLOW)/clock_shift.tcl 2>&1 | tee $(LOGS)/4_cts_shift.log
 
 # Global routing saves 5_1_grt.odb on the way
 $(STAMPS)/route.sha: $(BUILD)/4_cts.odb FORCE

@@ -14,12 +14,19 @@ read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 chformal -remove
 
+# Per-pair copies of the read path's selects
+# Equal registers would be merged into one, which then drives all six pairs across the macro array.
+yosys proc
+setattr -set keep 1 w:*g_pair*.pair_bank w:*g_pair*.pair_slot %u %ci1 t:\$dff %i
+
 # Flat, so that constants such as the TAP's tied test-mode input and the position memories' full write masks are
 # propagated across the unit boundaries
-synth -top $top -flatten -run :fine
+# No register is merged into a table's read port: the committed configuration's cell-count tables would otherwise be
+# read ahead of its registers, which leaves 28 unnamed registers on the ring's crossing into the core.
+synth -top $top -flatten -nordff -run :fine
 opt -purge
 
-synth -top $top -run fine:check -noabc
+synth -top $top -nordff -run fine:check -noabc
 splitnets
 dfflibmap -liberty $liberty {*}$dont_use
 opt

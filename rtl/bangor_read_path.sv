@@ -1,7 +1,7 @@
 // The read path turns a read of the carrier sequencer into word, macro, slot and bank at edge 1,
 // and that register drives the macro pins of the bank being read. The memory ports capture the
-// words at edge 3. At edge 4 each macro pair registers its own bank and slot select next to its
-// pins, and at edge 5 we select the macro, five cycles after the read with no stall. Read-form
+// words at edge 3, and each macro pair takes its own copy of the bank and slot select at the same
+// edge. At edge 4 each pair registers its selected cell next to its pins, and at edge 5 we select the macro, five cycles after the read with no stall. Read-form
 // symbols take their positions from our own interleaver, restarted at each symbol start from the
 // descriptor of that bank.
 
@@ -52,9 +52,7 @@ module bangor_read_path
   logic [2:0]  memory_macro;
   logic [1:0]  memory_slot;
   logic        capture_valid;
-  logic        capture_bank;
   logic [2:0]  capture_macro;
-  logic [1:0]  capture_slot;
 
   logic [5:0][63:0] pair_word;
   logic [5:0][19:0] pair_cell;
@@ -131,19 +129,27 @@ module bangor_read_path
     memory_bank <= access_bank;
     memory_macro <= access_macro;
     memory_slot <= access_slot;
-    capture_bank <= memory_bank;
     capture_macro <= memory_macro;
-    capture_slot <= memory_slot;
   end
 
   // Pair and slot select, edge 4
   // Each pair holds the same cells in both banks and sits on one channel, so the bank and slot
-  // selects stay local and only 20 bits per pair travel to the macro select. Registering them at
-  // the pair takes the crossing of the macro array out of the select cycle (run r10).
+  // selects stay local and only 20 bits per pair travel to the macro select. Registering the cell at
+  // the pair takes the crossing of the macro array out of the select cycle (run r10). Each pair also
+  // has its own copy of the selects, since one register broadcasting them across the array missed
+  // setup by 2.9 ns (run r11). Synthesis keeps the six copies apart (flow/synth.tcl).
   for (genvar m = 0; m < 6; m++) begin : g_pair
-    assign pair_word[m] = capture_bank ? symbol_read_data[m + 6] : symbol_read_data[m];
-    assign pair_cell[m] = (capture_slot == 2'd0) ? pair_word[m][19:0] :
-                          ((capture_slot == 2'd1) ? pair_word[m][39:20] : pair_word[m][59:40]);
+    logic       pair_bank;
+    logic [1:0] pair_slot;
+
+    always_ff @(posedge clk) begin
+      pair_bank <= memory_bank;
+      pair_slot <= memory_slot;
+    end
+
+    assign pair_word[m] = pair_bank ? symbol_read_data[m + 6] : symbol_read_data[m];
+    assign pair_cell[m] = (pair_slot == 2'd0) ? pair_word[m][19:0] :
+                          ((pair_slot == 2'd1) ? pair_word[m][39:20] : pair_word[m][59:40]);
 
     always_ff @(posedge clk) begin
       if (capture_valid) begin

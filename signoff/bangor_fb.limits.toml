@@ -105,3 +105,9 @@ max = 6.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 30000
+
+# Outline fixed at RTL freeze: 3596.64 x 2060.10 um, the cells of the frozen RTL at 52% of the free area
+[[goal]]
+figure = "die_area_um2"
+min = 7405000
+max = 7410000

@@ -87,7 +87,7 @@ reason = "four-phase request and acknowledge levels, status levels and the BIST 
 # Data held by the ring while its request is high
 [[crossing]]
 scheme = "qualified"
-from = ["commit_config[*]_reg", "_43279_", "_43280_", "_43281_", "_43282_", "_43283_", "_43284_", "_43285_", "_43286_", "_43287_", "_43288_", "_43289_", "_43290_", "_43291_", "_43292_", "_43293_", "_43294_", "_43295_", "_43296_", "_43297_", "_43298_", "_43299_", "_43300_", "_43301_", "_43302_", "_43303_", "_43304_", "_43305_", "_43306_", "position_request_tone_reg", "position_request_address[*]_reg", "position_request_data[*]_reg", "clear_mask[*]_reg"]
+from = ["commit_config[*]_reg", "position_request_tone_reg", "position_request_address[*]_reg", "position_request_data[*]_reg", "clear_mask[*]_reg"]
 reason = "the committed configuration, the position write and the clear mask are held stable by the ring while its request is high, and the core takes them only once the synchronized request is seen"
 
 # BIST results, static from done until the next start

@@ -20,11 +20,13 @@ foreach inst [$block getInsts] {
 }
 
 # Trees of core_clk, ring_clk and tap_tck
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. Below the root, buffers of
-# strength 8 and 4 give the same latency as strength 16 in half the area, most of which lies in the channels.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 200 \
-  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. Strength 16 buffers 800 um
+# apart give about 0.2 ns a millimetre on Metal2 to Metal5, where buffers 200 um apart took twice that. The clock
+# gates are taken as plain sinks: with their insertion delay the builder put 1.5 ns of delay buffers at the root of
+# the ungated registers (run r11). The gated branches are balanced below by moving the gates' taps.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 800 \
+  -no_insertion_delay -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -53,6 +55,10 @@ proc is_buffer {inst} {
 
 proc is_clock_gate {inst} {
   return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
 }
 
 proc input_loads {net} {
@@ -121,7 +127,7 @@ proc tap_clock_buffers {clock offsets rounds} {
   set tolerance 0.08
   set wire_delay 0.0001
   set distance_weight 0.0002
-  set max_distance 400.0
+  set max_distance 700.0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set fanout_limit 8
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -134,7 +140,7 @@ proc tap_clock_buffers {clock offsets rounds} {
       foreach iterm [input_loads $net] {
         set inst [$iterm getInst]
         if {[dict exists $offsets [$inst getName]]} {
-          dict set units [$inst getName] [list $iterm [sinks_below [[$inst findITerm X] getNet]] [dict get $offsets [$inst getName]]]
+          dict set units [$inst getName] [list $iterm [sinks_below [[clock_output $inst] getNet]] [dict get $offsets [$inst getName]]]
         }
       }
     }
@@ -201,6 +207,53 @@ proc tap_clock_buffers {clock offsets rounds} {
   }
 }
 
+# Far loads
+# Legalization moves a leaf buffer that the builder put over a macro into the nearest channel, which can leave it
+# hundreds of microns from its cluster with 0.5 ns of slew at the far pins. Sinks more than 200 um from their
+# driver are grouped by position, and each group gets a buffer at its centre. Buffers of the tree are left alone.
+set far_limit [expr {200.0 * [$block getDbUnitsPerMicron]}]
+set far_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  foreach iterm [input_loads $net] {
+    if {[is_buffer [$iterm getInst]]} continue
+    lassign [pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { lappend far [list $x $y $iterm] }
+  }
+  if {![llength $far]} continue
+  foreach group [split_in_groups $far [expr {$far_limit / 2}]] {
+    set name "clock_far_$far_buffers"
+    set buffer [odb::dbInst_create $block $far_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      lassign $point x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr far_buffers
+  }
+}
+puts "clock buffers for far loads: $far_buffers"
+global_connect
+detailed_placement
+
 # SRAM clock branch
 # Each macro gets a buffer beside its clock pin. The buffer's input is moved up the core tree until the macro is
 # clocked about 0.5 ns ahead of the registers at the slow corner, which gives the read capture registers their margin
@@ -244,7 +297,16 @@ foreach sram $srams {
 global_connect
 detailed_placement
 
-tap_clock_buffers core_clk $sram_offsets 6
+# Gated branches
+# Each clock gate's tap is moved up the tree until its registers' mean arrival meets the mean of all registers,
+# since a gate and its own tree add 0.6 to 0.9 ns to the branch.
+set gate_offsets $sram_offsets
+foreach net $core_nets {
+  foreach iterm [input_loads $net] {
+    if {[is_clock_gate [$iterm getInst]]} { dict set gate_offsets [[$iterm getInst] getName] 0.0 }
+  }
+}
+tap_clock_buffers core_clk $gate_offsets 8
 
 # Clock nets over the fanout limit
 # The tree builder can leave the root of a small gated tree driving up to 16 clusters. Such a net's loads are
@@ -283,6 +345,33 @@ foreach net [$block getNets] {
   incr split
 }
 puts "clock nets split for fanout: $split"
+global_connect
+detailed_placement
+
+# Ring clock in phase with the core clock
+# In shift mode both clocks run in phase at 50 ns and ring flops feed core flops, so the ring tree's root gets a chain
+# of buffers until its registers arrive with the core registers.
+set chain_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ring_port [$block findBTerm ring_clk]
+lassign [pin_location [lindex [input_loads [$ring_port getNet]] 0]] chain_x chain_y
+for {set link 0} {$link < 40} {incr link} {
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival [register_sinks core_clk]] - [mean_arrival [register_sinks ring_clk]]}]
+  if {$gap < 0.05} break
+  set port_net [$ring_port getNet]
+  set buffer [odb::dbInst_create $block $chain_master "ring_clk_delay_$link"]
+  set output [odb::dbNet_create $block "ring_clk_delay_${link}_net"]
+  $output setSigType CLOCK
+  foreach iterm [input_loads $port_net] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $chain_x $chain_y
+  $buffer setPlacementStatus PLACED
+}
+puts [format "ring clock: %d delay buffers, core registers %.3f ns later" $link $gap]
 global_connect
 detailed_placement
 

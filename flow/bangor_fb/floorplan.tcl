@@ -184,32 +184,19 @@ proc east_macros {core_x1} {
   return [list $x $pilot_y $x $tone_y]
 }
 
-# Outline: the core width that gives the target utilization of the free area
-set utilization 0.52
+# Outline
+# The die width was fixed at the RTL freeze, where the frozen RTL's cells filled 52% of the free area. It is kept
+# as it is, and the utilization below is only reported.
+set frozen_die_width 3596.64
 set east_strip_min [expr {2 * $halo + $pilot_width}]
 
-# The narrowest core whose free area holds the cells at the target, found by bisection over whole sites. The keep-out
-# of a narrow sliver makes the free area jump, so a fixed-point iteration can swing between two widths.
 proc free_area_at {core_x1} {
   global core_x0 core_y0 core_y1
   set blocked [union_area [keepouts $core_x1] [list $core_x0 $core_y0 $core_x1 $core_y1]]
   return [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
 }
-set low [expr {int(ceil(($array_x1 + $east_strip_min - $core_x0) / $site_width))}]
-set high [expr {int(ceil(($array_x1 + 1500.0 - $core_x0) / $site_width))}]
-if {[free_area_at [expr {$core_x0 + $low * $site_width}]] >= $cell_area / $utilization} {
-  puts "WARNING: the cell area is too small for the target utilization; the east strip is set to its minimum"
-  set high $low
-}
-while {$high - $low > 1} {
-  set middle [expr {($low + $high) / 2}]
-  if {[free_area_at [expr {$core_x0 + $middle * $site_width}]] >= $cell_area / $utilization} {
-    set high $middle
-  } else {
-    set low $middle
-  }
-}
-set core_x1 [expr {$core_x0 + $high * $site_width}]
+set core_x1 [expr {$frozen_die_width - 10 * $site_width}]
+if {$core_x1 - $array_x1 < $east_strip_min} { flow_error "the frozen outline leaves no room for the east strip" }
 set die_width [expr {$core_x1 + 10 * $site_width}]
 set free_area [free_area_at $core_x1]
 puts [format "outline %.2f x %.2f um, cell area %.0f um2, free area %.0f um2, utilization %.1f%%, east strip %.1f um" \

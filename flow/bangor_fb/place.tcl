@@ -85,7 +85,19 @@ puts "tie cells: $ties"
 global_connect
 detailed_placement
 
-# Slew, capacitance and fanout repair, which buffers the reset, scan enable and test mode nets
+# Reset trees
+foreach net [$block getNets] {
+  set resets 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+  }
+  if {$resets < 64} continue
+  set name [regsub -all {[^A-Za-z0-9_]+} [$net getName] _]
+  puts "reset tree of [$net getName]: [buffer_tree $net reset_$name] buffers"
+}
+detailed_placement
+
+# Slew, capacitance and fanout repair, which buffers the scan enable and test mode nets
 estimate_parasitics -placement
 repair_design
 

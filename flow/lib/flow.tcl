@@ -170,3 +170,66 @@ proc report_corners {} {
   }
   report_tns -digits 3
 }
+
+# Buffer tree of a high-fanout net, built bottom-up from its loads' positions like a clock tree
+# Loads are split by halves along the longer side into groups of at most eight, each group gets a buffer at its
+# centre, and the buffers are grouped the same way until eight or fewer remain on the net. Fanout repair instead
+# strings weak buffers along the wire, which left the core reset 0.6 ns late at the far registers (run r11).
+proc split_in_groups {points {span 1e18}} {
+  set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= 1 || ([llength $points] <= 8 && $width + $height <= $span)} { return [list $points] }
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_in_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [split_in_groups [lrange $sorted $half end] $span]]
+}
+
+proc buffer_tree {net prefix} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points [list $x $y $iterm]
+  }
+  if {[llength $points] <= 8} { return 0 }
+  set level 0
+  set count 0
+  while {[llength $points] > 8} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : ([llength $points] > 64 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]]
+    set next {}
+    foreach group [split_in_groups $points] {
+      set name "${prefix}_${level}_[llength $next]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm X] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        lassign $point x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    set points $next
+    incr level
+  }
+  foreach point $points { [lindex $point 2] connect $net }
+  return $count
+}
