@@ -207,6 +207,11 @@ ROUTED ?= $(BUILD)/$(FINAL_FROM).odb
 check-scan-wiring:
 	openroad -python -exit scripts/check_scan_wiring.py $(ROUTED) --chains $(SCAN_CHAINS) 2>&1 | tee $(LOGS)/check_scan_wiring.log
 
+# Clock arrivals and slew of the routed design at the slow and fast corners, and the SRAMs' lead
+.PHONY: clock-report
+clock-report:
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+
 # Whole sign-off of the routed design: every check of the command, power and IR drop on the second workload
 # (parallel BIST), and the project's own netlist checks. Each part runs even when an earlier one fails.
 signoff: gds
@@ -214,5 +219,5 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	signoff run signoff/$(TOP).toml --only power,ir -D workload=test=bist -D power_mode=bist -j $(THREADS) \
 	  --out build/signoff/$(TOP)-bist || status=1; \
-	$(MAKE) check-scan check-xprop check-tap-bist check-scan-wiring || status=1; \
+	$(MAKE) check-scan check-xprop check-tap-bist check-scan-wiring clock-report || status=1; \
 	exit $$status

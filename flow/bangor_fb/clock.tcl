@@ -30,96 +30,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Latest arrival of a pin's rising clock edge, which is the slow corner's
-proc late_arrival {iterm} {
-  return [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
-}
-
-proc clock_output {inst} {
-  return [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
-}
-
-# Nets of a clock's ungated tree, from its port through buffers
-proc tree_nets {clock} {
-  set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
-  set nets {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend nets $net
-    foreach iterm [input_loads $net] {
-      if {[is_buffer [$iterm getInst]]} { lappend queue [[[$iterm getInst] findITerm X] getNet] }
-    }
-  }
-  return $nets
-}
-
-# Clock pins of the registers, latches and macros below a net, through buffers and clock gates
-proc sinks_below {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend queue [[$inst findITerm X] getNet]
-      } elseif {[is_clock_gate $inst]} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms { set sum [expr {$sum + [late_arrival $iterm]}] }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# Registers and latches of a clock, macros aside
-proc register_sinks {clock} {
-  set registers {}
-  foreach iterm [sinks_below [[[ord::get_db_block] findBTerm $clock] getNet]] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { lappend registers $iterm }
-  }
-  return $registers
-}
-
 # Moves the input of each named buffer to another net of the clock's ungated tree until the mean arrival of its
 # sinks is within a tolerance of the registers' mean plus the buffer's offset. A tap's arrival is taken at the pin of
 # the net nearest the buffer. Nets driven by the named buffers are never taken, so no loop forms.
@@ -296,6 +206,54 @@ foreach sram $srams {
 }
 global_connect
 detailed_placement
+
+# Ungated leaves
+# A clock gate and its own tree add 0.6 to 0.9 ns, so the registers on ungated leaves came about 0.6 ns ahead of
+# the gated ones. Each such leaf buffer gets a delay gate in front of it, sized to the leaf's lead over the mean.
+proc ungated_leaves {clock} {
+  set leaves {}
+  foreach net [tree_nets $clock] {
+    set loads [input_loads $net]
+    if {![llength $loads]} continue
+    set leaf 1
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { lappend leaves [$iterm getInst] }
+    }
+  }
+  return $leaves
+}
+
+set delay_gates 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set reference [mean_arrival [register_sinks core_clk]]
+  foreach leaf [ungated_leaves core_clk] {
+    if {[string match *_clock_buffer [$leaf getName]]} continue
+    set lead [expr {$reference - [mean_arrival [sinks_below [[$leaf findITerm X] getNet]]]}]
+    if {$lead < 0.15} continue
+    set master [expr {$lead > 0.5 ? "sg13g2_dlygate4sd3_1" : ($lead > 0.3 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1")}]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_delay_$delay_gates"]
+    set output [odb::dbNet_create $block "clock_delay_${delay_gates}_net"]
+    $output setSigType CLOCK
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    $input disconnect
+    $input connect $output
+    [$gate findITerm A] connect $parent
+    [$gate findITerm X] connect $output
+    $gate setLocation {*}[$leaf getLocation]
+    $gate setPlacementStatus PLACED
+    incr delay_gates
+  }
+  global_connect
+  detailed_placement
+}
+puts "clock delay gates on ungated leaves: $delay_gates"
 
 # Gated branches
 # Each clock gate's tap is moved up the tree until its registers' mean arrival meets the mean of all registers,

@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_antennas -ratio_margin 10 -diode_only
 
-# Timing repair on the extracted parasitics
+# Slew, capacitance and timing repair on the extracted parasitics
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 detailed_placement

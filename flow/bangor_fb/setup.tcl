@@ -6,6 +6,7 @@ set sdc constraints/flow.sdc
 set macros {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
 source flow/lib/flow.tcl
+source flow/lib/clocks.tcl
 source flow/lib/scan.tcl
 
 set_thread_count $::env(THREADS)
