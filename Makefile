@@ -144,6 +144,8 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sha
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(LOGS)/6_final.log
 	klayout -zz -rd gds=$@ -rd layers=$(PLATFORM)/sg13g2.lyp -rd image=$(BUILD)/reports/layout.png \
 	  -r $(FLOW)/layout_picture.py 2>&1 | tee -a $(LOGS)/6_final.log
+	openroad -python -exit scripts/layout_picture.py $(BUILD)/6_final.odb $(BUILD)/reports/layout_units.png 1200 \
+	  2>&1 | tee -a $(LOGS)/6_final.log
 
 # Hand-off views: abstract, netlist, and Liberty and SPEF of each corner, each corner in a session of its own
 views: $(BUILD)/views/$(TOP).lef

@@ -169,6 +169,24 @@ samples them. The other domain's reset reaches each side through a capture flip-
 synchronizer and clears that side's half synchronously. Each crossing keeps a bound in the constraints
 (``set_max_delay -ignore_clock_latency`` of one destination period, with the hold check removed).
 
+Clock trees. The ``core_clk`` port sits in the middle of the south edge, and its registers spread over the whole
+3.6 x 2.06 mm die, so the farthest lies about 1.8 mm east or west and 2 mm north of the root. No buffer can sit on a
+macro, so the tree's branches cross the macro rows on Metal4 and Metal5 and its buffers stand in channel A, channel B
+along the south edge and the two strips. The tree builder lays an H-tree of strength-16 buffers at most 800 um apart.
+On Metal2 to Metal5 (about 0.43 ohm and 0.19 fF a micron) such a stage takes about 0.25 ns at the slow corner, mostly
+the buffer's own delay, so the 3.8 mm to the far corner cost about 1.3 ns, and the leaf cluster of at most eight
+registers another 0.15 ns. The same tree with buffers 200 um apart took twice as long, and its latency balancing put
+1.5 ns of delay buffers at the root of the ungated registers (run r11, 4.2 ns mean arrival).
+
+About three quarters of the core registers sit behind one of 82 clock gates, and a gate with its own two-level tree
+adds 0.6 to 0.9 ns. The builder takes the gates as plain sinks. Each ungated leaf then gets a delay gate sized to its
+lead (0.2 to 0.6 ns), each gate's tap is moved up the tree where a tap within 700 um arrives early enough, and the
+macros are tapped about 0.5 ns ahead of the registers' mean. That gives a mean register arrival of about 2.3 ns at
+slow, with 90% of the registers within 2.0 to 2.5 ns, at placement. ``ring_clk`` gets a chain of buffers at its root
+until its registers arrive with the core registers, because in shift mode both clocks run in phase and ring flops feed
+core flops. The trees carry no non-default rule, and their wires take the router's layers like any signal. Clock
+slew stays under 150 ps because every sink more than 200 um from its driver gets a buffer of its own group.
+
 Test
 ----
 
