@@ -42,6 +42,14 @@ module bangor_fb_tb;
   localparam int BIST_MACROS = 14;
   localparam int MARCH_OPERATIONS = 20480;
 
+  // BIST run length in core cycles
+  // From an idle datapath a run adds seven cycles to the march: one to find the datapath drained, the idle cycles
+  // before and after A_BIST_EN rises, the idle cycle after it falls and three for the last read to be checked and
+  // the pass flag formed. A start while the west port writes a cell every cycle, with no symbol yet to read, also
+  // waits the two cycles in which the last cell taken reaches the macro pins.
+  localparam int BIST_IDLE_CYCLES = MARCH_OPERATIONS + 7;
+  localparam int BIST_WRITE_DRAIN_CYCLES = 2;
+
   localparam int TAP_RESET = 0;
   localparam int TAP_IDLE = 1;
   localparam int TAP_SELECT_DR = 2;
@@ -739,6 +747,15 @@ module bangor_fb_tb;
     core_in_reset = 1'b0;
   endtask
 
+  task automatic core_reset_between_edges();
+    $display("[%0.3f ns] core reset pulse between two clock edges, %0d bins out", $realtime, output_index);
+    @(negedge core_clk);
+    #(core_period_ns / 8.0);
+    core_rst_n = 1'b0;
+    #(core_period_ns / 8.0);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic ring_reset_pulse(input int cycles);
     logic answered;
     logic [31:0] answer;
@@ -1002,7 +1019,7 @@ module bangor_fb_tb;
                      status.aborted, status.cycles);
   endfunction
 
-  // A full run checked against the expected results, where a count of 0 expects a clean macro
+  // A full run from an idle datapath, checked against the expected results, where a count of 0 expects a clean macro
   int expected_fail_count [BIST_MACROS];
   int expected_first_address [BIST_MACROS];
 
@@ -1019,8 +1036,8 @@ module bangor_fb_tb;
     bist_wait_done(status, 400);
     $display("[%0.3f ns] BIST_STATUS %s", $realtime, bist_text(status));
     if (status.aborted) report_error($sformatf("BIST aborted: %s", bist_text(status)));
-    if (status.cycles < MARCH_OPERATIONS) begin
-      report_error($sformatf("BIST took %0d cycles, fewer than the %0d operations of March C-", status.cycles, MARCH_OPERATIONS));
+    if (status.cycles != BIST_IDLE_CYCLES) begin
+      report_error($sformatf("BIST took %0d cycles from an idle datapath, expected %0d", status.cycles, BIST_IDLE_CYCLES));
     end
     if (status.pass !== expect_pass) report_error($sformatf("BIST pass is %b: %s", status.pass, bist_text(status)));
     bist_read_result(result);
@@ -1586,6 +1603,8 @@ module bangor_fb_tb;
     bist_status_t status;
     logic [1:0] captured;
     logic [BIST_RESULT_WIDTH-1:0] result;
+    longint second_symbol_cell;
+    longint cells_at_stop;
     case_begin(BIST_TRAFFIC_CASE, 1);
     while (!script_done) @(negedge ring_clk);
     wait_bins(symbol_bin(1) + 300, 400000);
@@ -1626,6 +1645,31 @@ module bangor_fb_tb;
     wait_status(STATUS_CORE_BITS, 16'h0000, 50, "core reset after BIST");
     check_ready_fall = 1'b1;
     run_case(BIST_TRAFFIC_CASE);
+
+    // BIST started while the first symbol after a restart is written, with nothing to read yet, waits for the
+    // cells already taken and for nothing else
+    core_reset_pulse(20);
+    restart_after_core_reset("core reset before BIST in the first symbol");
+    check_ready_fall = 1'b0;
+    second_symbol_cell = 1;
+    while (second_symbol_cell < cell_count && !cell_starts_symbol(second_symbol_cell)) second_symbol_cell++;
+    while (cells_taken < 16) @(posedge core_clk);
+    bist_control(2'b01, captured);
+    repeat (20) @(posedge core_clk);
+    @(negedge core_clk);
+    expect_stopped = 1'b1;
+    cells_at_stop = cells_taken;
+    input_enable = 1'b0;
+    bist_wait_done(status, 400);
+    $display("[%0.3f ns] BIST_STATUS %s after a start at cell %0d of the first symbol", $realtime, bist_text(status), cells_at_stop);
+    if (cells_at_stop < 32 || cells_at_stop + 4 > second_symbol_cell) begin
+      report_error($sformatf("BIST stopped the input after %0d cells, not inside the first symbol of %0d cells",
+                             cells_at_stop, second_symbol_cell));
+    end
+    if (!status.pass || status.aborted || status.cycles != BIST_IDLE_CYCLES + BIST_WRITE_DRAIN_CYCLES) begin
+      report_error($sformatf("BIST started while cells were written: %s, expected %0d cycles", bist_text(status),
+                             BIST_IDLE_CYCLES + BIST_WRITE_DRAIN_CYCLES));
+    end
   endtask
 
   task automatic test_tap();
@@ -1678,6 +1722,12 @@ module bangor_fb_tb;
 
     // SCAN while the core is idle, traffic through it, and back
     expect_bypass(INSTRUCTION_SCAN, "SCAN");
+
+    // Under SCAN the core reset reaches the flops directly, so a pulse between two clock edges resets the core
+    // with no edge inside it. Like any core reset it must not start BIST.
+    core_reset_between_edges();
+    core_cycles(40);
+    expect_status(STATUS_BIST_STOPPED | STATUS_RUNNING, 16'h0000, "core reset pulse between two clock edges under SCAN");
     check_ready_fall = 1'b1;
     run_case(SCAN_CASE);
     expect_idcode("after SCAN");
