@@ -35,7 +35,7 @@ OPENROAD = BUILD_DIR=$(BUILD) THREADS=$(THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) 
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all synth floorplan pdn place scan cts route gds views ci-flow check-floorplan probe-route clean-flow test early model-check signoff FORCE
+.PHONY: all synth floorplan pdn place scan cts route gds views handoff ci-flow check-floorplan probe-route clean-flow test early model-check signoff FORCE
 all: gds
 
 # Stamp: sha256 of the named files and of the settings in the second argument
@@ -147,15 +147,28 @@ $(BUILD)/6_final.gds: $(STAMPS)/final.sha
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/6_final.odb $(BUILD)/reports/layout_units.png 1200 \
 	  2>&1 | tee -a $(LOGS)/6_final.log
 
-# Hand-off views: abstract, netlist, and Liberty and SPEF of each corner, each corner in a session of its own
+# Hand-off views: abstract, netlists, and Liberty and SPEF of each corner, each corner in a session of its own; each
+# mode's constraints with their port budgets resolved on those parasitics; the chains traced from the routed database
+MODES := func shift capture bist
 views: $(BUILD)/views/$(TOP).lef
 
-$(BUILD)/views/$(TOP).lef: $(BUILD)/6_final.gds $(FLOW)/views.tcl $(CONSTRAINTS) constraints/func.sdc
-	@mkdir -p $(BUILD)/views
+$(BUILD)/views/$(TOP).lef: $(BUILD)/6_final.gds $(FLOW)/views.tcl $(CONSTRAINTS) $(foreach mode,$(MODES),constraints/$(mode).sdc) scripts/chain_file.py
+	@mkdir -p $(BUILD)/views $(LOGS)
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp constraints/*.sdc $(BUILD)/views/
+	for mode in $(MODES); do \
+	  MODE=$$mode $(OPENROAD) $(FLOW)/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
+	done
+	openroad -python -exit scripts/chain_file.py $(BUILD)/6_final.odb $(BUILD)/views/scan_chains.txt \
+	  --flow-chains $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/views_chains.log
+
+# Hand-off folder: the GDS and views of this build, each read back once by a tool that uses it, and a manifest
+# that is written only when every read passes. The scan shift simulation that reads the chain file compares the
+# capture with HANDOFF_RTL, the RTL of this build.
+HANDOFF_RTL ?= rtl
+handoff: views
+	python3 scripts/handoff.py --build $(BUILD) --rtl $(HANDOFF_RTL) 2>&1 | tee $(LOGS)/handoff.log
 
 # Continuous integration: the flow through placement and scan, then the floorplan and scan targets
 ci-flow: check-floorplan
