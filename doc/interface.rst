@@ -440,82 +440,13 @@ the controller is in Shift-DR or Shift-IR, as launched on the same edges. ``tap_
 rising edge at the pin. Shift registers shift from the most significant bit toward bit 0, with ``tap_tdi`` entering
 the top, and the value captured in Capture-IR is 0b0001.
 
-.. list-table:: Instructions
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Data register
-     - Width
-   * - 0b0001
-     - IDCODE (after reset)
-     - identification, 0x1B2F0001 by default
-     - 32
-   * - 0b0010
-     - SCAN
-     - bypass; sets test mode while it is the current instruction
-     - 1
-   * - 0b0011
-     - BIST_CONTROL
-     - bit 0 start, bit 1 abort, applied at Update-DR
-     - 2
-   * - 0b0100
-     - BIST_STATUS
-     - see below, captured at Capture-DR
-     - 20
-   * - 0b0101
-     - BIST_RESULT
-     - see below, captured at Capture-DR
-     - 364
-   * - 0b1111 and all other codes
-     - BYPASS
-     - one bit, captures 0
-     - 1
+The instruction codes, the IDCODE value and the length and bit map of every data register (BIST_CONTROL,
+BIST_STATUS and BIST_RESULT among them) are given once, in the production test description (sections TAP and Memory
+BIST), together with the reset behaviour and the values of a good device.
 
 Test mode. While SCAN is the current instruction, test mode is set: the reset synchronizers are bypassed so that the
 reset ports drive the flip-flops directly, and the scan chains are controlled by ``scan_en``. The instruction must
 only change while the core is idle.
-
-BIST control. Writing start (bit 0 set, bit 1 clear) sets the TCK-domain run request, writing abort (bit 1 set) clears
-it. A rising edge of the run request, as synchronized into the core, starts a BIST run; a falling edge during a run
-aborts it. To run BIST again, write abort and then start. A TAP reset clears the run request. The data register
-captures ``{abort = 0, run request}``.
-
-.. list-table:: BIST_STATUS (bit 0 is shifted out first)
-   :header-rows: 1
-
-   * - Bits
-     - Name
-     - Meaning
-   * - 0
-     - ``busy``
-     - a run is in progress
-   * - 1
-     - ``done``
-     - a run has completed or been aborted since the last start
-   * - 2
-     - ``pass``
-     - done, not aborted, and no macro failed
-   * - 3
-     - ``aborted``
-     - the last run was aborted
-   * - 19:4
-     - ``cycles``
-     - core cycles of the last run, from start to done (saturates at 65535)
-
-.. list-table:: BIST_RESULT (bit 0 is shifted out first)
-   :header-rows: 1
-
-   * - Bits
-     - Macro
-   * - 26m+25 : 26m
-     - macro m: bit 26m fail, bits 26m+14:26m+1 failure count (saturating at 16383), bits 26m+25:26m+15 first failing
-       word address
-
-Macro numbers m: 0 to 5 are bank 0 macros 0 to 5, 6 to 11 are bank 1 macros 0 to 5, 12 is the continual-pilot memory
-and 13 the reserved-tone memory. BIST_STATUS and BIST_RESULT are captured at Capture-DR from the core's results, which
-are static from done until the next start or core reset, so they may be read at any time. Until the synchronized done
-flag of a run has been seen they read 0, except ``busy``, which is read through a synchronizer at every capture.
 
 Memory BIST
 -----------
