@@ -278,20 +278,34 @@ place_pin_row $names Metal3 west [expr {$die_height / 2 - [llength $names] * $pi
 set names [port_names carrier_out_*]
 place_pin_row $names Metal3 east [expr {$tone_y / 2 - [llength $names] * $pin_step / 2}] $pin_step
 
-# Scan pairs spread under the macro array, one pair for each sixteenth of its width
-set pair_step [expr {($array_x1 - $column_x(0)) / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set x [expr {$column_x(0) + ($chain + 0.5) * $pair_step}]
-  place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] Metal2 south [expr {$x - 2.4}] 4.8
-}
-
-# Core clock and reset, TAP and scan enable in the south middle, between the middle scan pairs
+# Core clock and reset, TAP and scan enable in the south middle
 set names {core_clk core_rst_n scan_en tap_tck tap_trst_n tap_tms tap_tdi tap_tdo tap_tdo_en}
-place_pin_row $names Metal2 south [expr {($column_x(0) + $array_x1) / 2 - [llength $names] * 4.8 / 2}] 4.8
+set middle_x0 [expr {($column_x(0) + $array_x1) / 2 - [llength $names] * 4.8 / 2}]
+set middle_x1 [expr {$middle_x0 + [llength $names] * 4.8}]
+place_pin_row $names Metal2 south $middle_x0 4.8
 
 # Register ring at the south end of the east strip
 set names [concat {ring_clk ring_rst_n ring_in_valid} [port_names ring_in_data*] {ring_out_valid} [port_names ring_out_data*]]
-place_pin_row $names Metal2 south [expr {$array_x1 + $halo + 10.0}] 2.4
+set ring_x0 [expr {$array_x1 + $halo + 10.0}]
+set ring_x1 [expr {$ring_x0 + [llength $names] * 2.4}]
+place_pin_row $names Metal2 south $ring_x0 2.4
+
+# Scan pairs under the flops of their chains
+# The scan stage cuts the chains as columns of flops that leave the south edge and come back to it, so that each
+# pair stands under its column. Run r11 placed 57% of the scan flops in the east strip and 14% in the west strip,
+# which gives nine pairs east of the ring ports, two under the west strip and five under the macro array, numbered
+# west to east. A pair that would meet the middle pins moves east of them.
+set stretches [list 2 $core_x0 [expr {$column_x(0) - $halo}] 5 $column_x(0) $array_x1 9 [expr {$ring_x1 + 4.8}] [expr {$core_x1 - 4.8}]]
+set chain 0
+foreach {pairs x0 x1} $stretches {
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x [expr {$x0 + ($pair + 0.5) * ($x1 - $x0) / $pairs}]
+    if {$x + 7.2 > $middle_x0 && $x - 7.2 < $middle_x1} { set x [expr {$middle_x1 + 7.2}] }
+    place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] Metal2 south [expr {$x - 2.4}] 4.8
+    incr chain
+  }
+}
+if {$chain != $scan_chains} { flow_error "$chain scan pairs placed for $scan_chains chains" }
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
