@@ -192,6 +192,10 @@ clean-flow:
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
+# Equivalence proofs for the mutants that the benches leave, two at a time (about two minutes)
+.PHONY: mutant-equiv
+mutant-equiv:
+	python3 tests/mutant_equiv/run.py build/mutant_equiv -j 2
 # Constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/3_3_place_detail.odb
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS) --out build/signoff/early
