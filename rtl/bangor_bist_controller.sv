@@ -194,28 +194,31 @@ module bangor_bist_controller #(
   end
 
   // Check pipeline
-  // A read on the broadcast registers reaches the ports' capture registers CHECK_DELAY cycles later.
-  logic [CHECK_DELAY-1:0]       check_pipe;
-  logic [CHECK_DELAY-1:0]       expect_pipe;
-  logic [CHECK_DELAY-1:0][10:0] check_address_pipe;
+  // A read on the broadcast registers reaches the ports' capture registers CHECK_DELAY cycles later. The last stage
+  // sits in each port, next to its read data, so the broadcast across the macro array has a cycle of its own.
+  localparam int BROADCAST_DELAY = CHECK_DELAY - 1;
+
+  logic [BROADCAST_DELAY-1:0]       check_pipe;
+  logic [BROADCAST_DELAY-1:0]       expect_pipe;
+  logic [BROADCAST_DELAY-1:0][10:0] check_address_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_pipe <= '0;
       expect_pipe <= '0;
     end else begin
-      check_pipe <= {check_pipe[CHECK_DELAY-2:0], bist_ren};
-      expect_pipe <= {expect_pipe[CHECK_DELAY-2:0], ~bist_data_one};
+      check_pipe <= BROADCAST_DELAY'({check_pipe, bist_ren});
+      expect_pipe <= BROADCAST_DELAY'({expect_pipe, ~bist_data_one});
     end
   end
 
   always_ff @(posedge clk) begin
-    check_address_pipe <= {check_address_pipe[CHECK_DELAY-2:0], bist_address};
+    check_address_pipe <= (BROADCAST_DELAY * 11)'({check_address_pipe, bist_address});
   end
 
-  assign bist_check = check_pipe[CHECK_DELAY-1];
-  assign bist_expect_one = expect_pipe[CHECK_DELAY-1];
-  assign bist_check_address = check_address_pipe[CHECK_DELAY-1];
+  assign bist_check = check_pipe[BROADCAST_DELAY-1];
+  assign bist_expect_one = expect_pipe[BROADCAST_DELAY-1];
+  assign bist_check_address = check_address_pipe[BROADCAST_DELAY-1];
 
   // Run status
   logic finishing;
