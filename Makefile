@@ -196,6 +196,7 @@ test:
 .PHONY: mutant-equiv
 mutant-equiv:
 	python3 tests/mutant_equiv/run.py build/mutant_equiv -j 2
+
 # Constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/3_3_place_detail.odb
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS) --out build/signoff/early
@@ -239,4 +240,39 @@ signoff: gds
 	signoff run signoff/$(TOP).toml --only power,ir -D workload=test=bist -D power_mode=bist -j $(THREADS) \
 	  --out build/signoff/$(TOP)-bist || status=1; \
 	$(MAKE) check-scan check-xprop check-tap-bist check-scan-wiring clock-report || status=1; \
+	exit $$status
+
+# The same netlist checks with the delays of the final extraction, at the slow and fast corners. SDF is written from
+# the netlist and the SPEF of each corner next to it; the scan check compares its capture with RTL_DIR, which must
+# hold the RTL that the netlist was built from.
+SDF_DIR ?= $(BUILD)/sdf
+SPEF_STEM ?= $(basename $(NETLIST))
+RTL_DIR ?= rtl
+SIM_CORNERS ?= slow fast
+SIM_WORK ?= $(BUILD)/netlist_sim
+BIST_FAULTS ?= --fault-macro u_pilot_port --fault-address 777 --fault-bit 9 --fault-value 0 \
+  --column-fault-macro u_symbol_port_b1_m2 --column-fault-bit 37 --column-fault-kind invert
+
+.PHONY: sdf check-netlist-sdf
+sdf:
+	@mkdir -p $(LOGS)
+	for corner in $(SIM_CORNERS); do \
+	  python3 scripts/write_sdf.py $(NETLIST) --spef $(SPEF_STEM).$$corner.spef --corner $$corner \
+	    --out $(SDF_DIR)/$(notdir $(SPEF_STEM)).$$corner.sdf 2>&1 | tee $(LOGS)/sdf_$$corner.log || exit 1; \
+	done
+
+# Each check runs even when an earlier one fails
+check-netlist-sdf: sdf
+	status=0; \
+	for corner in $(SIM_CORNERS); do \
+	  sdf=$(SDF_DIR)/$(notdir $(SPEF_STEM)).$$corner.sdf; \
+	  python3 scripts/xprop_check.py $(NETLIST) --sdf $$sdf --work $(SIM_WORK)/xprop \
+	    2>&1 | tee $(LOGS)/xprop_$$corner.log || status=1; \
+	  python3 scripts/scan_shift.py $(NETLIST) --chains $(SCAN_CHAINS) --rtl $(RTL_DIR) --sdf $$sdf \
+	    --work $(SIM_WORK)/scan --timeout 1800 2>&1 | tee $(LOGS)/scan_$$corner.log || status=1; \
+	  python3 scripts/tap_bist_check.py $(NETLIST) --sdf $$sdf --work $(SIM_WORK)/tap_bist --timeout 1800 \
+	    2>&1 | tee $(LOGS)/tap_bist_$$corner.log || status=1; \
+	  python3 scripts/tap_bist_check.py $(NETLIST) --sdf $$sdf --bist-only $(BIST_FAULTS) --work $(SIM_WORK)/bist_faults \
+	    --timeout 1800 2>&1 | tee $(LOGS)/bist_faults_$$corner.log || status=1; \
+	done; \
 	exit $$status

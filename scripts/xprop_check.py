@@ -18,11 +18,12 @@ def main():
     parser.add_argument("--work", default="build/scancheck/xprop", type=Path)
     parser.add_argument("--skip-reset", action="store_true", help="never assert the resets, to see the check fail")
     parser.add_argument("--timeout", default=600, type=int, help="seconds for the simulation")
+    parser.add_argument("--sdf", type=Path, help="delays to back-annotate, written by scripts/write_sdf.py")
     args = parser.parse_args()
     start = time.monotonic()
 
-    work = args.work / args.netlist.stem
-    files = netlist_sim.prepare(args.netlist, work)
+    work = args.work / (args.sdf.stem if args.sdf else args.netlist.stem)
+    files = netlist_sim.prepare(args.netlist, work, args.sdf)
     plusargs = ["+skip_reset"] if args.skip_reset else []
     lines = netlist_sim.simulate(BENCH, "xprop_tb", files, work, plusargs, args.timeout)
     verdicts = [line for line in lines if line.startswith("XPROP")]

@@ -18,13 +18,16 @@ module tap_bist_tb;
   localparam int CHAINS = 16;
   localparam int SCAN_WINDOW = 1024;
 
-  localparam real CORE_PERIOD_NS = 11.111;
+  // The core period can be lengthened (+core_period_ps) to tell a timing failure from a logic one
+  real core_period_ns = 11.111;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real TCK_PERIOD_NS = 100.0;
   localparam real SHIFT_PERIOD_NS = 50.0;
 
-  // TDO leaves a flop on the rising edge; the netlist copy gives flops 0.1 ns and every other cell none
-  localparam real TDO_WINDOW_NS = 1.0;
+  // TDO leaves a flop on the rising edge. In a zero-delay run the netlist copy gives flops 0.1 ns and every other
+  // cell none, so it must change within 1 ns. With delays it must settle within the 50 ns that the TAP's output
+  // budget leaves (+tdo_window=50).
+  real tdo_window_ns = 1.0;
 
   localparam int TAP_RESET = 0;
   localparam int TAP_IDLE = 1;
@@ -59,7 +62,7 @@ module tap_bist_tb;
 
   initial begin
     forever begin
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
       if (functional_clocks) core_clk = !core_clk;
     end
   end
@@ -96,6 +99,7 @@ module tap_bist_tb;
 
   // Verdict
   int errors = 0;
+  bit bist_only = 1'b0;
 
   task automatic report_error(input string message);
     if (errors < 40) $display("TAPBIST FAIL: %s (at %0.1f ns)", message, $realtime);
@@ -142,7 +146,7 @@ module tap_bist_tb;
   end
 
   always @(tap_tdo or tap_tdo_en) begin
-    if (tap_checking && $realtime - tck_rise_time > TDO_WINDOW_NS && $realtime != trst_change_time) begin
+    if (tap_checking && $realtime - tck_rise_time > tdo_window_ns && $realtime != trst_change_time) begin
       report_error($sformatf("tap_tdo or tap_tdo_en changed %0.3f ns after the rising edge of tap_tck",
                              $realtime - tck_rise_time));
     end
@@ -284,20 +288,48 @@ module tap_bist_tb;
     tap_scan_dr(RESULT_WIDTH, '0, result);
   endtask
 
+  // Expected results: every macro passes unless +expect_macro<m>=<fail>,<count>,<word> says otherwise
+  logic [RESULT_WIDTH-1:0] expected_result = '0;
+
+  task automatic read_expected_results();
+    string text;
+    int fail_bit;
+    int count;
+    int word;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if ($value$plusargs($sformatf("expect_macro%0d=%%s", macro), text)) begin
+        if ($sscanf(text, "%d,%d,%d", fail_bit, count, word) != 3) begin
+          report_error($sformatf("+expect_macro%0d=%s is not fail,count,word", macro, text));
+        end
+        expected_result[26 * macro +: 26] = {11'(word), 14'(count), 1'(fail_bit)};
+      end
+    end
+  endtask
+
   task automatic check_result(input logic [RESULT_WIDTH-1:0] result, input string what);
     logic [25:0] entry;
+    logic [25:0] expected;
     int failing;
     if ($isunknown(result)) report_error($sformatf("%s: BIST_RESULT has unknown bits", what));
     failing = 0;
     for (int macro = 0; macro < MACROS; macro++) begin
       entry = result[26 * macro +: 26];
-      if (entry !== 26'd0) begin
-        report_error($sformatf("%s: macro %0d (%s): fail %b, failure count %0d, first failing word %0d", what,
-                               macro, macro_name(macro), entry[0], entry[14:1], entry[25:15]));
-        failing++;
+      expected = expected_result[26 * macro +: 26];
+      if (entry !== expected) begin
+        report_error($sformatf({"%s: macro %0d (%s): fail %b, failure count %0d, first failing word %0d; ",
+                                "expected fail %b, failure count %0d, first failing word %0d"}, what, macro,
+                               macro_name(macro), entry[0], entry[14:1], entry[25:15], expected[0], expected[14:1],
+                               expected[25:15]));
       end
+      else if (entry !== 26'd0) begin
+        $display("TAPBIST %s: macro %0d (%s): fail %b, failure count %0d, first failing word %0d, as expected", what,
+                 macro, macro_name(macro), entry[0], entry[14:1], entry[25:15]);
+      end
+      if (entry !== 26'd0) failing++;
     end
-    if (failing == 0) $display("TAPBIST %s: BIST_RESULT all %0d bits zero, every macro passed", what, RESULT_WIDTH);
+    if (failing == 0 && expected_result === '0) begin
+      $display("TAPBIST %s: BIST_RESULT all %0d bits zero, every macro passed", what, RESULT_WIDTH);
+    end
   endtask
 
   // Polls until done; until then every field but busy reads 0
@@ -344,10 +376,13 @@ module tap_bist_tb;
     // Status fields
     // The cycle count starts after the run request crosses into the core and done crosses back before the capture,
     // so it must be below the core cycles between the start's Update-DR and the capture that saw done.
-    bound = longint'((capture_time - start_time) / CORE_PERIOD_NS);
+    bound = longint'((capture_time - start_time) / core_period_ns);
     $display("TAPBIST bist_cycles %0d", status.cycles);
     $display("TAPBIST %0d core cycles from the start's Update-DR to the Capture-DR that saw done", bound);
-    if (status.pass !== 1'b1) report_error($sformatf("BIST did not pass: %s", status_text(status)));
+    if (status.pass !== (expected_result === '0)) begin
+      report_error($sformatf("BIST pass is %b, expected %b: %s", status.pass, expected_result === '0,
+                             status_text(status)));
+    end
     if (status.aborted !== 1'b0) report_error($sformatf("BIST aborted: %s", status_text(status)));
     if (status.cycles < MARCH_OPERATIONS) begin
       report_error($sformatf("BIST took %0d cycles, fewer than the %0d operations of March C-", status.cycles,
@@ -364,6 +399,7 @@ module tap_bist_tb;
     // Results
     bist_read_result(result);
     check_result(result, "after the run");
+    if (bist_only) return;
 
     // An abort written after done clears the run request and leaves the status
     bist_control(2'b10, captured);
@@ -537,7 +573,12 @@ module tap_bist_tb;
   // Sequence
   initial begin
     logic [31:0] given;
+    int window;
     if ($value$plusargs("idcode=%h", given)) expected_idcode = given;
+    bist_only = $test$plusargs("bist_only");
+    if ($value$plusargs("tdo_window=%d", window)) tdo_window_ns = window;
+    if ($value$plusargs("core_period_ps=%d", window)) core_period_ns = window / 1000.0;
+    read_expected_results();
 
     // Power-on reset, released on falling edges
     repeat (4) @(negedge tap_tck);
@@ -569,10 +610,13 @@ module tap_bist_tb;
     // Parallel BIST of all macros
     run_bist();
 
-    check_tap_resets();
+    // With +bist_only the run ends after the first BIST's results, to keep a fault run short
+    if (!bist_only) begin
+      check_tap_resets();
 
-    // SCAN last, because shifting leaves the core in no defined state
-    check_test_mode();
+      // SCAN last, because shifting leaves the core in no defined state
+      check_test_mode();
+    end
 
     if (errors == 0) $display("TAPBIST PASS");
     else $display("TAPBIST FAIL: %0d errors", errors);
