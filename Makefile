@@ -234,9 +234,11 @@ clock-report:
 
 # Whole sign-off of the routed design: every check of the command, power and IR drop on the second workload
 # (parallel BIST), and the project's own netlist checks. Each part runs even when an earlier one fails.
+# A release run records its figures in runs/signoff.csv: make signoff SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml --only power,ir -D workload=test=bist -D power_mode=bist -j $(THREADS) \
 	  --out build/signoff/$(TOP)-bist || status=1; \
 	$(MAKE) check-scan check-xprop check-tap-bist check-scan-wiring clock-report check-netlist-sdf || status=1; \
