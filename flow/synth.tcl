@@ -17,7 +17,7 @@ chformal -remove
 # Per-pair copies of the read path's selects and per-port stages of the BIST check
 # Equal registers would be merged into one, which then drives all the copies across the macro array.
 yosys proc
-setattr -set keep 1 w:*g_pair*.pair_bank w:*g_pair*.pair_slot w:*.check_stage_* %u %u %ci1 t:\$dff t:\$adff %u %i
+setattr -set keep 1 w:*g_pair*.pair_bank w:*g_pair*.pair_slot w:*.check_stage_* %u %u %ci1 t:\$*dff %i
 
 # Flat, so that constants such as the TAP's tied test-mode input and the position memories' full write masks are
 # propagated across the unit boundaries

@@ -195,12 +195,13 @@ module bangor_bist_controller #(
 
   // Check pipeline
   // A read on the broadcast registers reaches the ports' capture registers CHECK_DELAY cycles later. The last stage
-  // sits in each port, next to its read data, so the broadcast across the macro array has a cycle of its own.
+  // of the check and expected value sits in each port, next to its read data, so their broadcast across the macro
+  // array has a cycle of its own. The address only loads the first-failure registers and keeps its whole pipeline.
   localparam int BROADCAST_DELAY = CHECK_DELAY - 1;
 
-  logic [BROADCAST_DELAY-1:0]       check_pipe;
-  logic [BROADCAST_DELAY-1:0]       expect_pipe;
-  logic [BROADCAST_DELAY-1:0][10:0] check_address_pipe;
+  logic [BROADCAST_DELAY-1:0]   check_pipe;
+  logic [BROADCAST_DELAY-1:0]   expect_pipe;
+  logic [CHECK_DELAY-1:0][10:0] check_address_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,12 +214,12 @@ module bangor_bist_controller #(
   end
 
   always_ff @(posedge clk) begin
-    check_address_pipe <= (BROADCAST_DELAY * 11)'({check_address_pipe, bist_address});
+    check_address_pipe <= {check_address_pipe[CHECK_DELAY-2:0], bist_address};
   end
 
   assign bist_check = check_pipe[BROADCAST_DELAY-1];
   assign bist_expect_one = expect_pipe[BROADCAST_DELAY-1];
-  assign bist_check_address = check_address_pipe[BROADCAST_DELAY-1];
+  assign bist_check_address = check_address_pipe[CHECK_DELAY-1];
 
   // Run status
   logic finishing;

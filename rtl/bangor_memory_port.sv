@@ -50,7 +50,6 @@ module bangor_memory_port #(
   logic                    bist_men_macro;
   logic                    check_stage_valid;
   logic                    check_stage_expect_one;
-  logic [10:0]             check_stage_address;
   logic                    check_in_range;
 
   logic                    read_pending;
@@ -152,10 +151,11 @@ module bangor_memory_port #(
   end
 
   // Checker and results
-  // The controller delays bist_check, bist_expect_one and bist_check_address by the read latency
-  // less one cycle, and the last stage is here, so they arrive in the cycle where the read data is
-  // in the capture register. One stage shared by the 14 ports broadcast them across the macro array
-  // into the compare and missed setup by 1.5 ns (run r12); synthesis keeps the copies apart.
+  // The controller delays bist_check and bist_expect_one by the read latency less one cycle, and
+  // their last stage is here, so they arrive in the cycle where the read data is in the capture
+  // register, with bist_check_address. One stage shared by the 14 ports broadcast them across the
+  // macro array into the compare and missed setup by 1.5 ns (run r12); synthesis keeps the copies
+  // apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_stage_valid <= 1'b0;
@@ -166,11 +166,7 @@ module bangor_memory_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    check_stage_address <= bist_check_address;
-  end
-
-  assign check_in_range = (check_stage_address >> ADDRESS_BITS) == 11'd0;
+  assign check_in_range = (bist_check_address >> ADDRESS_BITS) == 11'd0;
   assign mismatch = check_stage_valid && check_in_range && read_data != {DATA_BITS{check_stage_expect_one}};
   assign result_update = bist_clear || mismatch;
 
@@ -196,7 +192,7 @@ module bangor_memory_port #(
         bist_fail_count <= bist_fail_count + 14'd1;
       end
       if (!bist_fail) begin
-        bist_first_fail_address <= check_stage_address;
+        bist_first_fail_address <= bist_check_address;
       end
     end
   end

@@ -17,6 +17,7 @@ from scan_chains import CHAINS, trace_chain
 
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
+FROZEN_OUTLINE_UM = (3596.64, 2060.10)
 MANUFACTURING_GRID_UM = 0.005
 TRACK_PITCH_UM = 0.42
 TOP_LAYER = "TopMetal1"
@@ -172,6 +173,9 @@ def check_utilization(block, dbu, keepouts):
           f"free {free / dbu / dbu:.0f} um2, core {core_area / dbu / dbu:.0f} um2")
     die = block.getDieArea()
     print(f"outline {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
+    if any(abs(size / dbu - frozen) > 0.005 for size, frozen in zip((die.dx(), die.dy()), FROZEN_OUTLINE_UM)):
+        fail(f"outline {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um is not the frozen "
+             f"{FROZEN_OUTLINE_UM[0]:.2f} x {FROZEN_OUTLINE_UM[1]:.2f} um")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization {utilization:.2f}% is outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
 
@@ -343,9 +347,10 @@ def check_settings(root):
         if high != TOP_LAYER:
             fail(f"the flow routes signals up to {high}, planned {TOP_LAYER}")
     floorplan = (root / "flow/bangor_fb/floorplan.tcl").read_text()
-    match = re.search(r"^set utilization ([0-9.]+)", floorplan, re.M)
-    if not match or abs(float(match[1]) * 100 - UTILIZATION) > 1e-6:
-        fail(f"flow/bangor_fb/floorplan.tcl sizes the outline for {match[1] if match else 'nothing'}, planned {UTILIZATION / 100}")
+    match = re.search(r"^set frozen_die_width ([0-9.]+)", floorplan, re.M)
+    if not match or abs(float(match[1]) - FROZEN_OUTLINE_UM[0]) > 1e-6:
+        fail(f"flow/bangor_fb/floorplan.tcl fixes the die width at {match[1] if match else 'nothing'}, "
+             f"frozen at {FROZEN_OUTLINE_UM[0]}")
 
 
 def main():
