@@ -216,11 +216,13 @@ placement, or about 0.67 mm2 after the clock tree and repair, gives about 3.6 x 
 nearest a macro array comes to twice as wide as tall at that utilization, since two rows of six would be about 3 to 1.
 The first floorplan is sized from the trial placement's cell area and the final one from the routed area.
 
-The floorplan script derives the outline from the synthesized cell area, with scan flops, lockup latches and an
-allowance of 10% for the buffers that repair adds after placement. For the frozen RTL it gives a die of
-3596.64 x 2060.10 um (7.41 mm2), an east strip of 319.0 um and 52.0% of the free area, and the placed design measures
-52.15% (run r11). The middle row is mirrored, so it sits 0.06 um below its row boundary to put its pin edge on a
-horizontal track.
+The floorplan script derived the outline from the synthesized cell area, with scan flops, lockup latches and an
+allowance of 10% for the buffers that repair adds after placement. For the frozen RTL it gave a die of
+3596.64 x 2060.10 um (7.41 mm2), an east strip of 319.0 um and 52.0% of the free area (run r11), and that outline is
+now fixed in the script and in the specification's limits. The changes made under the freeze (per-pair selects, the
+BIST check stage in each port, the reset and scan enable trees) are held within the 52% target's tolerance, which
+the floorplan check measures on the placed design. The middle row is mirrored, so it sits 0.06 um below its row
+boundary to put its pin edge on a horizontal track.
 
 .. code-block:: text
 

@@ -31,7 +31,20 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells move
+# Legalizing around the new cells also moved their neighbours, and each moved cell's nets had to be routed again:
+# 3,372 nets in run r12, whose detailed route then took over an hour.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Wires of every net on a new, resized or moved cell are removed, so the router joins them again
 set touched {}
