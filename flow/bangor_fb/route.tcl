@@ -35,12 +35,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt.incremental_congestion.rpt
 
-# Antenna diodes on the global route
-# Diodes placed here are routed with everything else. Added after detailed routing, a thousand of them made the ECO
-# stage's detailed route converge slowly (run r11). The ECO stage still repairs what detailed routing leaves.
-repair_antennas -iterations 3 -ratio_margin 10 -diode_only
-check_antennas -report_file $build/reports/5_1_grt.antenna.rpt
-
 check_placement -verbose -report_file_name $build/reports/5_1_grt.check_placement.rpt
 
 estimate_parasitics -global_routing
