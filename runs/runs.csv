@@ -16,3 +16,6 @@ r09f,2026-12-20,working tree after 2044499,global placement,26846,,-1.247,-49.45
 r10,2026-12-20,ff51a42,ECO stage (detailed route clean),26846,,-2.740,-90.1,0.051,20,0,,global route 20 overflows; detailed route 53149 to 0 markers in 19 passes; extracted setup -4.259 before ECO repair
 r10s,2026-12-20,ff51a42,sign-off of the routed database (final stage from 5_2_route),26846,,-4.259,-774.0,-3.106,,177,647242,DRC 177 shapes in the supply bars; antenna 369 nets; power 30.63 and 46.34 mW; IR 0.50 and 0.39%; scan wiring 6.71%
 r11,2026-12-20,c49bdc0,sign-off of the routed database (final stage from 5_2_route),27212,52.15,-2.888,-472.7,-3.007,0,,,GRT overflow 0; detailed route 14 passes; select broadcast to the pair registers; power 31.75 and 47.58 mW; IR 0.56 and 0.45%
+r12,2026-12-20,b68215f,ECO stage (final stage and GDS),27025,52.23,-2.613,-202.3,0.050,4,0,,new clock tree without delay gates; BIST expected-value broadcast -3.280 ns extracted; ECO 792 diodes and 3372 nets rerouted (DRT to 0 in over an hour); not signed off
+r14,2026-12-20,83e6190,placement (stopped),27230,53.25,,,,,,,BIST check address staged in every port; placed cells outside the 52% tolerance; RTL trimmed in 0333ed5
+r15,2026-12-20,0333ed5,global route (stopped),27119,52.27,0.050,0.0,,2,,,antenna diodes on the global route: 1234 inserted, next round still running after 45 minutes single-threaded
