@@ -241,7 +241,7 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml --only power,ir -D workload=test=bist -D power_mode=bist -j $(THREADS) \
 	  --out build/signoff/$(TOP)-bist || status=1; \
-	$(MAKE) check-scan check-xprop check-tap-bist check-scan-wiring clock-report check-netlist-sdf || status=1; \
+	$(MAKE) -k check-scan check-xprop check-tap-bist check-scan-wiring clock-report check-netlist-sdf || status=1; \
 	exit $$status
 
 # The same netlist checks with the delays of the final extraction, at the slow and fast corners. SDF is written from

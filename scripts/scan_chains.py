@@ -32,7 +32,7 @@ def clock_source(term, cache):
         master = inst.getMaster().getName()
         if "lgcp" in master:
             net = inst.findITerm("CLK").getNet()
-        elif re.match(r"^sg13g2_(buf|inv)_", master):
+        elif re.match(r"^sg13g2_(buf_|inv_|dlygate)", master):
             net = inst.findITerm("A").getNet()
         else:
             break
