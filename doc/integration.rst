@@ -73,9 +73,9 @@ outputs are spread along the edge in pairs, one pair for each chain, the clocks,
 the middle, and the ring is at the east end. The tables are written by ``scripts/pin_table.py`` from the final
 database.
 
-.. pin table begin: written by scripts/pin_table.py from the final database of run r11
+.. pin table begin: written by scripts/pin_table.py from the final database of run r16
 
-.. list-table:: Signal pins of run r11: 170 pins on a 3596.64 x 2060.10 um outline, centres along the edge in um from the south-west corner, bit 0 first
+.. list-table:: Signal pins of run r16: 170 pins on a 3596.64 x 2060.10 um outline, centres along the edge in um from the south-west corner, bit 0 first
    :header-rows: 1
 
    * - Port
@@ -125,13 +125,13 @@ database.
      - south
      - Metal2
      - 0.20 x 0.80
-     - 201.60, 399.84, 597.60, 795.84, 993.60, 1191.84, 1389.60, 1587.36, 1785.60, 1983.36, 2181.60, 2379.36, 2577.60, 2775.36, 2973.60, 3171.36
+     - 24.96, 70.08, 419.52, 1053.12, 1715.52, 2320.32, 2953.44, 3465.60, 3479.52, 3493.44, 3507.36, 3521.76, 3535.68, 3549.60, 3563.52, 3577.44
    * - ``scan_out[15:0]``
      - output
      - south
      - Metal2
      - 0.20 x 0.80
-     - 206.40, 404.64, 602.40, 800.64, 998.40, 1196.64, 1394.40, 1592.16, 1790.40, 1988.16, 2186.40, 2384.16, 2582.40, 2780.16, 2978.40, 3176.16
+     - 29.76, 74.88, 424.32, 1057.92, 1720.32, 2325.12, 2958.24, 3470.40, 3484.32, 3498.24, 3512.16, 3526.56, 3540.48, 3554.40, 3568.32, 3582.24
    * - ``core_clk``
      - input
      - south
@@ -265,7 +265,7 @@ database.
      - 0.80 x 0.20
      - 763.56
 
-.. list-table:: Supply pads of run r11, in um
+.. list-table:: Supply pads of run r16, in um
    :header-rows: 1
 
    * - Rail
@@ -278,26 +278,26 @@ database.
      - north
      - TopMetal1
      - 5
-     - 2054.74 to 2059.30
-     - 524.50 to 554.50, 1243.82 to 1273.82, 1963.15 to 1993.15, 2682.48 to 2712.48, 3404.41 to 3434.41
+     - 2054.99 to 2059.30
+     - 524.49 to 554.49, 1243.82 to 1273.82, 1963.15 to 1993.15, 2682.47 to 2712.47, 3404.40 to 3434.40
    * - ``VDD``
      - south
      - TopMetal1
      - 5
-     - 0.80 to 5.36
-     - 162.23 to 192.23, 884.16 to 914.16, 1603.49 to 1633.49, 2322.82 to 2352.82, 3042.14 to 3072.14
+     - 0.80 to 5.11
+     - 162.23 to 192.23, 884.15 to 914.15, 1603.48 to 1633.48, 2322.81 to 2352.81, 3042.14 to 3072.14
    * - ``VSS``
      - north
      - TopMetal1
      - 5
-     - 2054.74 to 2059.30
-     - 162.23 to 192.23, 884.16 to 914.16, 1603.49 to 1633.49, 2322.82 to 2352.82, 3042.14 to 3072.14
+     - 2054.99 to 2059.30
+     - 162.23 to 192.23, 884.15 to 914.15, 1603.48 to 1633.48, 2322.81 to 2352.81, 3042.14 to 3072.14
    * - ``VSS``
      - south
      - TopMetal1
      - 5
-     - 0.80 to 5.36
-     - 524.50 to 554.50, 1243.82 to 1273.82, 1963.15 to 1993.15, 2682.48 to 2712.48, 3404.41 to 3434.41
+     - 0.80 to 5.11
+     - 524.49 to 554.49, 1243.82 to 1273.82, 1963.15 to 1993.15, 2682.47 to 2712.47, 3404.40 to 3434.40
 
 .. pin table end
 

@@ -182,7 +182,9 @@ About three quarters of the core registers sit behind one of 82 clock gates, and
 adds 0.6 to 0.9 ns. The builder takes the gates as plain sinks. Each ungated leaf then gets a delay gate sized to its
 lead (0.2 to 0.6 ns), each gate's tap is moved up the tree where a tap within 700 um arrives early enough, and the
 macros are tapped about 0.5 ns ahead of the registers' mean. That gives a mean register arrival of about 2.3 ns at
-slow, with 90% of the registers within 2.0 to 2.5 ns, at placement. ``ring_clk`` gets a chain of buffers at its root
+slow, with 90% of the registers within 2.0 to 2.5 ns, at placement. On the routed layout of run r16 sign-off
+measured a mean of 2.77 ns at slow and at most 115 ps of clock slew at typical, but the registers spread over 2.4 ns,
+which the placement estimates had put at 1.7 ns. ``ring_clk`` gets a chain of buffers at its root
 until its registers arrive with the core registers, because in shift mode both clocks run in phase and ring flops feed
 core flops. The trees carry no non-default rule, and their wires take the router's layers like any signal. Clock
 slew stays under 150 ps because every sink more than 200 um from its driver gets a buffer of its own group.

@@ -226,9 +226,9 @@ comes from it. The chain file of the hand-off (``scan_chains.txt``) lists every 
 order with its clock, and the lockup latches where they sit. It is traced from the routed database by
 ``scripts/chain_file.py``, and this table is written from it by ``scripts/chain_table.py``.
 
-.. chain table begin: written by scripts/chain_table.py from the chain file of run r11
+.. chain table begin: written by scripts/chain_table.py from the chain file of run r16
 
-.. list-table:: Scan chains of run r11: 4963 flops in chains of 310 to 311, 5 lockup latches
+.. list-table:: Scan chains of run r16: 4976 flops in chains of 311 to 311, 1 lockup latches
    :header-rows: 1
 
    * - Chain
@@ -246,8 +246,8 @@ order with its clock, and the lockup latches where they sit. It is traced from t
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 2
      - ``scan_in[2]``
@@ -264,75 +264,75 @@ order with its clock, and the lockup latches where they sit. It is traced from t
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - 310
-     - ``core_clk`` 1 to 281, ``ring_clk`` 282 to 310
-     - ``scan_lockup_8`` after 281
+     - 311
+     - ``core_clk`` 1 to 311
+     - none
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - 310
-     - ``core_clk`` 1 to 199, ``ring_clk`` 200 to 310
-     - ``scan_lockup_10`` after 199
+     - 311
+     - ``core_clk`` 1 to 311
+     - none
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - 310
-     - ``core_clk`` 1 to 284, ``ring_clk`` 285 to 310
-     - ``scan_lockup_11`` after 284
+     - 311
+     - ``core_clk`` 1 to 70, ``ring_clk`` 71 to 311
+     - ``scan_lockup_11`` after 70
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - 310
-     - ``core_clk`` 1 to 310
+     - 311
+     - ``core_clk`` 1 to 311
      - none
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - 310
-     - ``core_clk`` 1 to 296, ``ring_clk`` 297 to 310
-     - ``scan_lockup_14`` after 296
+     - 311
+     - ``core_clk`` 1 to 311
+     - none
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - 310
-     - ``core_clk`` 1 to 221, ``ring_clk`` 222 to 310
-     - ``scan_lockup_15`` after 221
+     - 311
+     - ``core_clk`` 1 to 311
+     - none
 
 .. chain table end
 

@@ -301,6 +301,16 @@ def main():
                  if (match := re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line))}
         if sorted(found) != ["partially unannotated", "unannotated"]:
             faults.append(f"{label}: no parasitic annotation report")
+        # The report lists each unannotated driver under its count; one whose net has no load is not a fault
+        unloaded = {line.split()[-1] for line in lines if line.startswith("readback: unloaded driver ")}
+        listed = []
+        if found.get("unannotated"):
+            start = lines.index(f"Found {found['unannotated']} unannotated drivers.") + 1
+            listed = [line.strip() for line in lines[start:start + found["unannotated"]]]
+        if any(pin in unloaded for pin in listed):
+            skipped = [pin for pin in listed if pin in unloaded]
+            print(f"    {len(skipped)} unannotated drivers have no load: {', '.join(skipped)}")
+            found["unannotated"] -= len(skipped)
         for kind, count in found.items():
             if count:
                 faults.append(f"{label}: {count} {kind} drivers")

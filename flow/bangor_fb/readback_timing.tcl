@@ -27,7 +27,16 @@ if {$mode eq "annotation"} {
   read_spef $handoff/$top.$::env(CORNER).spef
   puts "readback: views read"
   puts "readback: annotation $::env(CORNER)"
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
+
+  # A driver whose net has no load has nothing to annotate
+  foreach net [get_nets *] {
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      puts "readback: unloaded driver [get_full_name $pin]"
+    }
+  }
   exit
 }
 

@@ -9,90 +9,91 @@ full scan (16 chains) and the memory BIST of all 14 SRAMs. It is built flat in I
 
 ![Layout of Bangor-FB](runs/layout.png)
 
-The picture shows the GDS of run r10: the twelve symbol SRAMs in three rows, the two position SRAMs on the east edge,
-and the supply grid over the standard cells in the channels and strips.
+The picture shows the final layout of run r16: the twelve symbol SRAMs in three rows and the two position SRAMs on the
+east edge in grey, the standard cells coloured by unit (light grey for buffers, ties and diodes) in the west strip,
+channel A, channel B along the south edge and the east strip, and the TopMetal1 supply straps drawn lightly over
+them. It is drawn from the routed database by `scripts/layout_picture.py` in the final stage.
 
-**Status: not signed off.** The RTL is frozen (see below). The whole sign-off has run on the routed layouts of runs
-r10 and r11, and it fails on setup, hold, recovery, antennas, slew, clock slew and the tie nets' parasitics, as
-listed in the table and in `signoff/pending`. The flow fixes that r10 called for after r11 started (ECO stage, tie
-names, slew repair, supply bars) are committed but have not yet run end to end.
-
-## RTL freeze
-
-The RTL is frozen at commit c49bdc0, which registers each macro pair's selection at its pins (the last change, found
-by run r10). From here an RTL change needs a reason from a report, a review finding or a failing test. The outline
-at which the cells of the frozen RTL fill 52% of the free area is:
-
-| Outline | Value |
-|---|---|
-| Die width | 3596.64 um |
-| Die height | 2060.10 um |
-| Die area | 7,409,466 um2 (7.41 mm2) |
-| Free area (die less macros, halos and keep-outs) | 1,066,940 um2 |
-| Cell area at placement, with the repair allowance | 554,636 um2 (52.0%) |
-
-This outline comes from the floorplan stage of run r11 (27,212 cells at synthesis). Run r10, on the RTL before the
-freeze, had 3585.12 x 2060.10 um.
+**Release 1.0, not signed off.** Release 1.0 is commit 4287785, built and judged by run r16 (record in
+`runs/r16_release.rst`). The sign-off command gives `SIGNOFF FAIL`: setup, hold, antennas, slew and capacitance,
+the port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed, and six checks failed
+only on pending rows that no longer had anything to hold (recovery, output hold, parasitics, power, IR drop and DRC
+now pass, and their rows are gone). The ECO stage, which repairs hold, slew and antennas on extracted parasitics,
+did not run in the release. Each open item is listed below and in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Run r10 is the first whole sign-off (commit ff51a42, the RTL before the freeze). Run r11 is the frozen RTL (commit
-c49bdc0). Both went from the routed database to the final stage without the ECO stage.
+Run r16 is the release (commit 4287785, final stage from the routed database). Run r11 is the first full pass on the
+frozen RTL, for comparison. Figures are the sign-off command's unless the row says otherwise.
 
-| Target | Specification | r10 (ff51a42) | r11 (c49bdc0, frozen RTL) |
+| Target | Specification | r16 (release 1.0) | r11 |
 |---|---|---|---|
 | Throughput, sustained 32K | at most 6 cycles per carrier | 1.000 | 1.000 |
-| BIST run, all 14 macros | at most 30,000 core cycles | 20,487, also on the final gate netlist | 20,487 |
-| Read-path latency | at most 8 cycles | 7 | 8, held by the checker in the top in every bench run |
-| Size | about 30,000 cells | 26,846 at synthesis | 27,212 at synthesis (24,395 without buffers and ties), `ALIGN_DEPTH` 48; the planned size is corrected |
-| Utilization of the free area | 52% | 52.0% at the floorplan | 52.0% at the floorplan, 52.15% placed |
-| Scan chains | 16, lengths within one flop | 16 of 301 to 302, 6 lockup latches | 16 of 310 to 311, 5 lockup latches |
-| Scan wiring | under 5% of signal wirelength | 6.71% (313 of 4,672 mm): scan enable tree 137 mm, scan branches 110 mm, port nets 36 mm, chain links 29 mm | 6.98%: scan enable tree 140 mm, scan branches 112 mm, port nets 38 mm, chain links 23 mm |
-| Setup, slow corner | closes | -4.259 ns in func, capture and bist (514 endpoints, read gather); shift +4.207 ns | -2.888 ns (467 endpoints, bank select broadcast); shift +3.504 ns |
-| Hold | closes | func -0.101 ns (fast, 10 endpoints); shift -3.106 ns (slow, 102 D pins, one clock-gate enable) | func -0.216 ns (fast, 180 endpoints); shift -3.007 ns; output hold -0.072 ns |
-| Recovery | closes | -0.711 ns (19 endpoints) | -0.611 ns (90 endpoints) |
-| Clock slew at typical | at most 150 ps | 546 ps, 244 of 5,230 clock pins over | 880 ps, 134 of 5,369 over |
-| Slew and capacitance | Liberty's | 774 pins over slew, 168 over capacitance at slow | 681 over slew, 169 over capacitance |
-| Antennas | none | 369 nets | 362 nets |
-| DRC | clean | TM1.b at 49 places and 128 TopMetal1 shapes off the 5 nm grid, all in the supply bars and pads (fixed in 89daca2, not run again) | the same three rules: TM1.b at 50 places, 128 shapes off grid |
-| LVS, routing | clean | clean, 0 router markers | clean, 0 router markers |
-| Power, 32K traffic | | 30.63 mW at typical (macros 6.37, clock 10.08) | 31.75 mW (macros 6.37, clock 10.82) |
-| Power, parallel BIST | | 46.34 mW at typical (macros 30.86, clock 9.99) | 47.58 mW (macros 30.86, clock 10.73) |
-| Static IR drop, fed at the ten pads of each rail | 1.6% at the workload's power | 0.50% (5.98 mV) on traffic, 0.39% (4.66 mV) on BIST | 0.56% (6.71 mV) on traffic, 0.45% (5.45 mV) on BIST |
-| Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 | 24 of 30 (open), 19 of 20 |
-| Gate simulation, equivalence, RTL match, structure, crossings | pass | pass | pass |
-| Netlist checks: scan shift, X after reset, TAP and BIST | pass | pass | pass |
+| BIST run, all 14 macros | at most 30,000 core cycles | 20,487 | 20,487 |
+| Read-path latency | at most 8 cycles | 8, held by the checker in the top in every bench run | 8 |
+| Size | about 30,000 cells | 27,105 at synthesis (24,330 logic cells) | 27,198 |
+| Outline | 7,405,000 to 7,410,000 um2 | 3596.64 x 2060.10 um, 7,409,438 um2 | the same |
+| Utilization of the free area | 52% | 52.27% placed (project's check) | 52.15% |
+| Scan chains | 16, lengths within one flop | 16 of 311 flops, 1 lockup latch (project's check) | 16 of 310 to 311, 5 lockup latches |
+| Scan wiring | under 5% of signal wirelength | 5.38% (229 of 4,260 mm): enable tree 120 mm, scan branches 84 mm, chain links 23 mm, port nets 2 mm (project's check) | 6.98% |
+| Setup, slow corner | closes | -5.912 ns in func, capture and bist (178 endpoints, BIST gating of the macro enables); shift +3.340 ns | -2.888 ns |
+| Setup, typical | closes | -1.351 ns (4 endpoints) | +1.224 ns |
+| Hold | closes | -0.336 ns at fast, -0.181 ns at slow, in every mode (scan inputs into the alignment buffer) | func -0.216 ns at fast, shift -3.007 ns |
+| Recovery and removal | close | pass | -0.611 ns |
+| Output hold | closes | pass | -0.072 ns |
+| Clock slew at typical | at most 150 ps | 115 ps | 880 ps |
+| Core clock insertion, slow | as short as the plan allows (2.5 ns aimed) | 2.767 ns mean register arrival | 4.47 ns |
+| Ring clock against core clock, slow | within about 0.3 ns | 2.632 against 2.767 ns | 1.06 against 4.47 ns |
+| Port registers' clock skew | within 500 ps of the mean | 783 ps at slow (5 of 109 registers) | pass |
+| Slew and capacitance | Liberty's | 230 pins over slew and 58 over capacitance at slow | 681 and 169 |
+| Antennas | none | 304 nets | 362 nets |
+| DRC | clean | clean | 178 shapes in the supply bars |
+| LVS, routing | clean | clean, 0 router markers | clean |
+| Power, 32K traffic, typical | | 32.28 mW (macros 6.37, clock 11.57) | 31.75 mW |
+| Power, parallel BIST, typical | | 48.45 mW (macros 30.86, clock 11.43) | 47.58 mW |
+| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.68% (8.17 mV) on traffic; 0.50% (6.05 mV) on BIST | 0.56% |
+| Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | the same |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 24 of 30, 19 of 20 |
+| Gate simulation, equivalence, LVS, crossings, structure | pass | pass | pass |
+| Netlist against RTL | pass | fails: 822 registers differ after 97 go unmatched (synthesis option, see open items) | pass |
+| Netlist checks, zero delay: scan shift, X after reset, TAP and BIST | pass | pass; the scan check also compares 3,721 captured values with the RTL | pass |
+| Netlist checks with slow and fast delays | pass | OWN_SDF | BIST failed at slow |
+
+The clock figures of the project's own report (`make clock-report`, routed database, extracted parasitics) are in
+`runs/r16_release.rst`.
 
 ## Open items
 
-- Setup: r10's read gather crossed the macro array within one cycle (-4.259 ns). The frozen RTL registers each
-  pair's selection at its pins, and r11's worst path is now the bank select's broadcast to those registers
-  (-2.888 ns), which a copy of the select registered at each pair would remove. That change needs r11's report as
-  its reason under the freeze.
-- Hold in shift mode (r10): 102 functional D pins and one clock-gate enable of `core_clk` flops fed from `ring_clk`
-  flops miss by up to 3.1 ns, because the `core_clk` tree arrives about 3.8 ns after the `ring_clk` tree. Scan
-  enable holds every scan flop on its scan input in shift mode, so these D pins capture nothing then, but sign-off
-  times them. No chain's scan input misses. The fix is to balance the two trees or to declare the shift-mode
-  exception with its reason. Neither is done yet.
-- Antennas (r10): the ECO stage that adds the diodes stopped on diagonal wire segments that extraction left behind
-  (DRT-1010), so r10 went to the final stage without it. The stage now reads parasitics extracted in a session of its
-  own (ea64d7f).
-- Parasitics (r10): 27 split tie nets named after `scan_out[0]` lost their parasitics in the SPEF. Ties are now named
-  after their cell (e805e9b).
-- Slew, capacitance and clock slew (r10): the estimates before routing were low (Metal5 had half its extracted
-  capacitance), so the trees and repair were sized for shorter nets. The fitted estimates and a slew repair on
-  global-route parasitics are committed; r11 shows their effect.
-- Scan wiring (r10): 6.71% of the signal wire against 5%. The scan enable tree is the largest part, and the scan
-  ports on the south edge sit far from many chain ends. Neither has been worked on yet.
-- Power and IR drop (r10): the sign-off run could not read the parasitics of the 27 tie nets above, so power and IR
-  drop were measured on a copy of the final database with those instances and nets renamed, and nothing else changed.
-  Parallel BIST draws more power (46.34 against 30.63 mW), but 32K traffic gives the larger drop (0.50% against
-  0.39%), because the BIST current is mostly in the macros.
-- Mutants: 24 of 30 in the draw over all modules. The six survivors change no output at the ports, and the reasons
-  are in `signoff/pending`.
-- Antenna diodes at the SRAM pins: the kit's SRAM LEFs carry antenna gate areas, so the router's antenna check sees
-  those pins, but the stricter antenna deck has not been run on the GDS.
+- Setup (-5.912 ns at slow): the BIST gating of the 14 ports' functional memory enables is one shared term in the
+  netlist, and its gates were placed in the west and east strips, so the path from `bist_en_reg` to the macros'
+  `A_MEN` pins crosses the die four times. The ECO stage resized it to -3.155 ns on the same route, but did not run
+  in the release. The fix planned is a copy of the gating term next to each port.
+- Hold (-0.336 ns at fast), antennas (304 nets), slew and capacitance (230 and 58 pins): all are left for the ECO
+  stage, which on the same route added 405 hold buffers, 1,124 diodes and 158 slew buffers. Its detailed route did
+  not finish in time for the release.
+- Port registers' skew: 5 of the 109 `core_clk` port registers are up to 0.78 ns early. They hang on tree nets that
+  also drive buffers, which the delay gates on ungated leaves do not reach.
+- Netlist against RTL: synthesis ran with `-nordff` so that the committed configuration's registers keep their
+  names for the crossing check, and that leaves registers that the RTL's own elaboration merges into table read
+  ports. The comparison then fails from those on. Gate simulation, equivalence and LVS pass.
+- Mutants: 25 of 30 against 26. The five survivors change no port, each shown by an equivalence run on the mutated
+  module (`make mutant-equiv`; mutant 3 is proved for 32K only, the size that uses it).
+- Scan wiring: 5.38% of the routed signal wire against 5%, after three attempts (r11: 6.98%). The scan enable
+  tree is now the largest part, at about twice the Steiner estimate of its sinks.
+- Not run in the release: the ECO stage, and the stricter antenna deck on the GDS.
+
+## RTL freeze
+
+The RTL was frozen at commit c49bdc0, and the outline at which its cells filled 52% of the free area,
+3596.64 x 2060.10 um (7,409,438 um2), is now part of the specification's limits. Two changes were made under the
+freeze, each for a report:
+
+| Commit | Change | Reason |
+|---|---|---|
+| b68215f | each macro pair registers its own copy of the bank and slot select | run r11: -2.888 ns on the select's broadcast across the array |
+| 931bf32, 0333ed5 | the BIST check's last stage (check and expected value) sits in each memory port | run r12: -1.5 ns at global route and -3.280 ns extracted on the BIST broadcast; r11's netlist simulation with slow delays failed BIST |
+
+Both keep every cycle count of the bench (BIST 20,487 cycles, read-path latency 8).
 
 ## Using it
 
@@ -118,8 +119,16 @@ constraints (`make early`).
 | `make probe-route` | a global route of a saved stage, to judge a placement (`STAGE=`, `ADJUSTMENTS=`) |
 | `make model-check` | the model's self-test, the committed vectors, the package tables against the model |
 | `make test`, `make early` | sign-off of the bench and of the placed design's constraints |
+| `make handoff` | the hand-off folder: GDS, LEF, netlists, Liberty and SPEF at three corners, a standalone SDC per mode and the chain file, each read back by a tool that uses it, with a manifest |
+| `make sdf check-netlist-sdf` | SDF of the final extraction at slow and fast, and the netlist checks with those delays |
+| `make clock-report` | register clock arrivals, spread and slew of each clock on the routed database |
+| `make mutant-equiv` | the equivalence runs of the surviving mutants |
 
-`FINAL_FROM=5_2_route` takes the routed database to the final stage without the ECO stage, as run r10 did.
+`FINAL_FROM=5_2_route` takes the routed database to the final stage without the ECO stage, as the release run
+r16 did. A release is made from a clean checkout at one commit:
+
+    make signoff FINAL_FROM=5_2_route SIGNOFF_ARGS=--record
+    make handoff FINAL_FROM=5_2_route
 
 Each stage saves `build/bangor_fb/<n>_<stage>.odb` and runs again only when the content of its inputs changes.
 `THREADS` (default 8) sets the thread count of every tool, and `ROUTE_THREADS` (default 12) that of routing. Runs
@@ -132,8 +141,9 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3.11, and the IHP SG13G2
 OpenROAD flow platform files in `$FLOW_HOME`. All of them come with the machine image.
 
 Only a `SIGNOFF PASS` from `signoff run signoff/bangor_fb.toml` signs the design off. The project's own checks cover
-only what the command does not measure: scan shift, X after reset, TAP and BIST on the netlist, utilization, scan
-balance and scan wiring share.
+only what the command does not measure: scan shift, X after reset, TAP and BIST on the netlist (zero delay and with
+the final extraction's delays), utilization, scan balance and scan wiring share, the clock report, and the
+equivalence runs of the surviving mutants.
 
 ## Layout of the repository
 
@@ -143,7 +153,7 @@ balance and scan wiring share.
 | `rtl/` | the SystemVerilog RTL, one module a file |
 | `model/` | the Python reference model, the vector generator and the package table check |
 | `tb/` | the top-level bench and the project's models of the SRAM macros |
-| `tests/` | bench vectors (`tests/cases/`) and the netlist benches of the own checks |
+| `tests/` | bench vectors (`tests/cases/`), the netlist benches of the own checks and the mutants' equivalence runs |
 | `constraints/` | one SDC per mode and the flow's SDC |
 | `flow/` | the Tcl flow: synthesis, floorplan, grid, placement, scan, clock tree, routing, ECO, final stage, views |
 | `scripts/` | the project's own checks (floorplan, scan shift, X, TAP and BIST, scan wiring) and the wire RC fit |
