@@ -3,8 +3,8 @@ Integration notes
 
 Bangor-FB is delivered as a hard block of 3596.64 x 2060.10 um that uses Metal1 to TopMetal1 and leaves TopMetal2 to
 the chip. This page gives what the chip must provide and what it may assume: the views, the pins, supply, clocks and
-resets, the port budgets, and the wiring that production test needs. Pin positions and figures come from run r11 and
-are marked with it. The final release run regenerates them.
+resets, the port budgets, and the wiring that production test needs. Pin positions and figures come from run r16,
+the run of release 1.0, unless a figure names another run.
 
 Views
 -----
@@ -315,22 +315,22 @@ all macros, measured from its pads. Since static drop is proportional to current
 power. The chip's grid, from its own supply down to the ten pads of each rail, must stay within the rest of the chip's
 budget at the same power.
 
-.. list-table:: Power and IR drop of run r11, typical corner
+.. list-table:: Power and IR drop of run r16, typical corner
    :header-rows: 1
 
    * - Workload
      - Power
      - Static IR drop inside the block, from the pads
    * - 32K traffic
-     - 31.75 mW
-     - 0.56% of the supply
+     - 32.28 mW
+     - 0.68% of the supply
    * - Parallel BIST
-     - 47.58 mW
-     - 0.45% of the supply
+     - 48.45 mW
+     - 0.50% of the supply
 
-Parallel BIST draws the larger power, so the chip's grid is sized for 1.25 times 47.58 mW, about 50 mA at 1.2 V in
-each rail at the typical corner. The r11 figures were measured on a copy of the final database in which only 27 tie
-nets were renamed, because their parasitics were not read otherwise.
+Parallel BIST draws the larger power, so the chip's grid is sized for 1.25 times 48.45 mW, about 50 mA at 1.2 V in
+each rail at the typical corner. The larger drop comes with traffic, because the BIST current is mostly in the
+macros, which sit close to the supply bars.
 
 Clocks and resets
 -----------------

@@ -5,8 +5,8 @@ Bangor-FB is tested through full scan on 16 chains and a memory BIST that runs M
 clock. Both are reached through an IEEE 1149.1-style TAP, which the chip wires straight to its JTAG pins, and the
 scan ports, which the chip brings out to tester pins. This page gives what a tester program needs: the TAP and its
 registers, the chains and the scan procedure, and the BIST procedure with the results of a good and a failing
-device. Figures come from run r11, the frozen RTL, and are marked with it. The final release run regenerates the
-chain table.
+device. Figures are marked with their run: the chain table comes from run r16, the run of release 1.0, and the
+failing-macro example from run r11, the frozen RTL before the BIST check stage moved into the ports.
 
 Test ports
 ----------

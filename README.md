@@ -16,9 +16,9 @@ them. It is drawn from the routed database by `scripts/layout_picture.py` in the
 
 **Release 1.0, not signed off.** Release 1.0 is commit 4287785, built and judged by run r16 (record in
 `runs/r16_release.rst`). The sign-off command gives `SIGNOFF FAIL`: setup, hold, antennas, slew and capacitance,
-the port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed, and six checks failed
-only on pending rows that no longer had anything to hold (recovery, output hold, parasitics, power, IR drop and DRC
-now pass, and their rows are gone). The ECO stage, which repairs hold, slew and antennas on extracted parasitics,
+the port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed. Power, IR drop, DRC
+and parasitics failed only on their pending rows, which had nothing left to hold, and the slack check also on the
+rows of recovery and output hold: all of these now pass, and the rows are gone. The ECO stage, which repairs hold, slew and antennas on extracted parasitics,
 did not run in the release. Each open item is listed below and in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -57,7 +57,7 @@ frozen RTL, for comparison. Figures are the sign-off command's unless the row sa
 | Gate simulation, equivalence, LVS, crossings, structure | pass | pass | pass |
 | Netlist against RTL | pass | fails: 822 registers differ after 97 go unmatched (synthesis option, see open items) | pass |
 | Netlist checks, zero delay: scan shift, X after reset, TAP and BIST | pass | pass; the scan check also compares 3,721 captured values with the RTL | pass |
-| Netlist checks with slow and fast delays | pass | OWN_SDF | BIST failed at slow |
+| Netlist checks with slow and fast delays | pass | slow: pass (X, scan with the RTL comparison, TAP, BIST on good memories and with faults in two macros); fast: X passes, scan shift and BIST fail, on the hold misses above | BIST failed at slow |
 
 The clock figures of the project's own report (`make clock-report`, routed database, extracted parasitics) are in
 `runs/r16_release.rst`.
@@ -70,7 +70,10 @@ The clock figures of the project's own report (`make clock-report`, routed datab
   in the release. The fix planned is a copy of the gating term next to each port.
 - Hold (-0.336 ns at fast), antennas (304 nets), slew and capacitance (230 and 58 pins): all are left for the ECO
   stage, which on the same route added 405 hold buffers, 1,124 diodes and 158 slew buffers. Its detailed route did
-  not finish in time for the release.
+  not finish in time for the release. The netlist simulations with fast-corner delays show the hold misses: scan
+  chains lose bits and BIST counts failures in every macro, while the same runs pass with slow-corner delays.
+- Ten clock buffers were left without a load by the clock stage. They are harmless, but the SDF and hand-off checks
+  list them, and the clock stage should remove them.
 - Port registers' skew: 5 of the 109 `core_clk` port registers are up to 0.78 ns early. They hang on tree nets that
   also drive buffers, which the delay gates on ungated leaves do not reach.
 - Netlist against RTL: synthesis ran with `-nordff` so that the committed configuration's registers keep their
