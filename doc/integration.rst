@@ -408,9 +408,9 @@ holds until after it.
      - ``core_clk``, and ``ring_clk`` for a chain that ends in the ring
      - 20 ns, timed in shift mode
 
-In run r11 the hand-off SDC names ``u_align_buffer.g_entry[7].stored_word[34]_reg/CLK`` as the reference pin of
-``core_clk`` and ``ring_out_data[31]_reg/CLK`` as that of ``ring_clk``, and chains 8, 10, 11, 14 and 15 end in the
-ring. Outside shift mode, no setup check is made from ``scan_in`` or to ``scan_out``. Paths from the reset ports
+In run r16 the hand-off SDC names ``u_align_buffer.g_entry[16].stored_word[31]_reg/CLK`` as the reference pin of
+``core_clk`` and ``_43067_/CLK``, a ring register that synthesis left unnamed, as that of ``ring_clk``, and chain 11
+is the only chain that ends in the ring. Outside shift mode, no setup check is made from ``scan_in`` or to ``scan_out``. Paths from the reset ports
 have a maximum delay of 11.111 ns and no hold check.
 
 ``RING_NODE`` (default 1) sets the block's node number on the ring, and ``IDCODE`` (default 0x1B2F0001) its TAP

@@ -197,3 +197,79 @@ about 1.7 ns with 90% of the registers within 0.5 ns. The SRAMs are clocked 0.07
 registers' mean; three of them (bank 0 and bank 1 macro 4, bank 1 macro 5) are less than 0.1 ns ahead. Ten clock
 buffers (five leaf buffers and five far-sink buffers) were left with no load after the clock stage moved their
 sinks; the SDF check lists them, and the clock stage should remove them.
+
+Netlist checks with delays
+--------------------------
+
+The netlist checks with the final extraction's delays (``make sdf check-netlist-sdf``) ran from a clean checkout of
+e32426d on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - X after reset
+     - pass
+     - pass
+   * - Scan through the TAP's SCAN instruction: flush at 20 MHz, load, capture, unload, capture compared with the RTL
+     - pass
+     - fail: every chain loses bits (48 to 51 of 96 observed bits wrong)
+   * - TAP instructions and parallel BIST at 90 MHz, good memories
+     - pass, 20,487 cycles
+     - fail: every macro reports failures (8,192 in a symbol macro) and BIST_STATUS pass is 0
+   * - BIST with a stuck bit in the pilot SRAM and an inverted column in a symbol macro
+     - pass: each reports fail, its count and first failing word as the March C- model gives them
+     - fail, as above
+
+The fast-corner failures are the hold misses of the sign-off (-0.336 ns at fast), which the ECO stage would have
+repaired. What was annotated and what ran zero-delay is as the scripts print it: every cell output's largest delay,
+wire delays of 5 ps and more, negative hold times on data pins and the macros' clock-to-output, while shorter wires,
+wires into macro pins and the macros' input timing ran zero-delay. Icarus makes no setup or hold check, so a
+violation shows only as a wrong value.
+
+Hand-off
+--------
+
+``make handoff`` ran from a clean checkout of 9ff8ad0 on this build (its manifest names that commit). The first
+attempt, at 4287785, failed its chain-file and SPEF read-backs on the two faults fixed in e32426d and 9ff8ad0. Every
+view was read back and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - Read back by
+   * - GDS
+     - 58,204,270
+     - KLayout
+   * - LEF abstract
+     - 29,333
+     - OpenROAD
+   * - Netlist, with supply pins
+     - 6,530,845, 8,621,051
+     - OpenSTA, Yosys
+   * - Liberty, slow, typical, fast
+     - 135,661, 135,663, 135,681
+     - OpenROAD
+   * - SPEF, slow, typical, fast
+     - 47,226,232, 47,226,229, 47,226,232
+     - OpenSTA, each in a session of its own
+   * - SDC, func, shift, capture, bist
+     - 73,160, 71,586, 73,166, 73,160
+     - OpenSTA, with the netlist and the three SPEFs; each mode's slacks equal the writing session's
+   * - Chain file
+     - 265,560
+     - the scan shift simulation of the netlist
+
+ECO stage after the release
+---------------------------
+
+The ECO stage, with unchanged cells locked, was run alone on r15b's routed database at 4 threads once the release
+had started. It added 1,124 diodes, 158 slew buffers and 405 hold buffers, resized 135 cells, routed 1,587 nets again
+and reached 0 markers in 65 minutes. The flow's extraction of its result read setup -3.200 ns (TNS -254.7 ns),
+hold -0.43 ns at fast and 51 nets over the antenna ratio. Its hold repair, made on the extraction before the
+reroute, did not survive the reroute, so the stage needs another look (a second hold pass after the reroute) before
+a release can use it.

@@ -66,11 +66,13 @@ The clock figures of the project's own report (`make clock-report`, routed datab
 
 - Setup (-5.912 ns at slow): the BIST gating of the 14 ports' functional memory enables is one shared term in the
   netlist, and its gates were placed in the west and east strips, so the path from `bist_en_reg` to the macros'
-  `A_MEN` pins crosses the die four times. The ECO stage resized it to -3.155 ns on the same route, but did not run
-  in the release. The fix planned is a copy of the gating term next to each port.
+  `A_MEN` pins crosses the die four times. The ECO stage's resizing took it to -3.20 ns on the same route, and it did
+  not run in the release. The fix planned is a copy of the gating term next to each port.
 - Hold (-0.336 ns at fast), antennas (304 nets), slew and capacitance (230 and 58 pins): all are left for the ECO
-  stage, which on the same route added 405 hold buffers, 1,124 diodes and 158 slew buffers. Its detailed route did
-  not finish in time for the release. The netlist simulations with fast-corner delays show the hold misses: scan
+  stage, which did not run in the release. Run alone on the same route after the release had started, it added 405
+  hold buffers, 1,124 diodes and 158 slew buffers and routed clean in 65 minutes at 4 threads, but the flow's
+  extraction then read setup -3.200 ns, hold -0.43 ns at fast and 51 antenna nets: its hold repair on the
+  extraction before it did not survive its own reroute. That stage needs work before it closes hold. The netlist simulations with fast-corner delays show the hold misses: scan
   chains lose bits and BIST counts failures in every macro, while the same runs pass with slow-corner delays.
 - Ten clock buffers were left without a load by the clock stage. They are harmless, but the SDF and hand-off checks
   list them, and the clock stage should remove them.
