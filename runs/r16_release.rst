@@ -215,7 +215,7 @@ e32426d on this build:
      - pass
    * - Scan through the TAP's SCAN instruction: flush at 20 MHz, load, capture, unload, capture compared with the RTL
      - pass
-     - fail: every chain loses bits (48 to 51 of 96 observed bits wrong)
+     - fail: six of the 16 chains (1, 9, 11, 12, 13, 14) lose bits (48 to 53 of 96 observed bits wrong)
    * - TAP instructions and parallel BIST at 90 MHz, good memories
      - pass, 20,487 cycles
      - fail: every macro reports failures (8,192 in a symbol macro) and BIST_STATUS pass is 0

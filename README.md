@@ -73,7 +73,7 @@ The clock figures of the project's own report (`make clock-report`, routed datab
   hold buffers, 1,124 diodes and 158 slew buffers and routed clean in 65 minutes at 4 threads, but the flow's
   extraction then read setup -3.200 ns, hold -0.43 ns at fast and 51 antenna nets: its hold repair on the
   extraction before it did not survive its own reroute. That stage needs work before it closes hold. The netlist simulations with fast-corner delays show the hold misses: scan
-  chains lose bits and BIST counts failures in every macro, while the same runs pass with slow-corner delays.
+  six of the 16 chains lose bits and BIST counts failures in every macro, while the same runs pass with slow-corner delays.
 - Ten clock buffers were left without a load by the clock stage. They are harmless, but the SDF and hand-off checks
   list them, and the clock stage should remove them.
 - Port registers' skew: 5 of the 109 `core_clk` port registers are up to 0.78 ns early. They hang on tree nets that
