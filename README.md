@@ -15,11 +15,12 @@ channel A, channel B along the south edge and the east strip, and the TopMetal1 
 them. It is drawn from the routed database by `scripts/layout_picture.py` in the final stage.
 
 **Release 1.0, not signed off.** Release 1.0 is commit 4287785, built and judged by run r16 (record in
-`runs/r16_release.rst`). The sign-off command gives `SIGNOFF FAIL`: setup, hold, antennas, slew and capacitance,
-the port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed. Power, IR drop, DRC
-and parasitics failed only on their pending rows, which had nothing left to hold, and the slack check also on the
-rows of recovery and output hold: all of these now pass, and the rows are gone. The ECO stage, which repairs hold, slew and antennas on extracted parasitics,
-did not run in the release. Each open item is listed below and in `signoff/pending` with its figure and cause.
+`runs/r16_release.rst`). The sign-off command gives `SIGNOFF FAIL`: setup, hold, antennas, slew and capacitance, the
+port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed. Power, IR drop, DRC and
+parasitics failed only on their pending rows, which had nothing left to hold, and the slack check also on the rows of
+recovery and output hold: all of these now pass, and the rows are gone. The ECO stage, which repairs hold, slew and
+antennas on extracted parasitics, did not run in the release. Each open item is listed below and in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
@@ -71,9 +72,10 @@ The clock figures of the project's own report (`make clock-report`, routed datab
 - Hold (-0.336 ns at fast), antennas (304 nets), slew and capacitance (230 and 58 pins): all are left for the ECO
   stage, which did not run in the release. Run alone on the same route after the release had started, it added 405
   hold buffers, 1,124 diodes and 158 slew buffers and routed clean in 65 minutes at 4 threads, but the flow's
-  extraction then read setup -3.200 ns, hold -0.43 ns at fast and 51 antenna nets: its hold repair on the
-  extraction before it did not survive its own reroute. That stage needs work before it closes hold. The netlist simulations with fast-corner delays show the hold misses: scan
-  six of the 16 chains lose bits and BIST counts failures in every macro, while the same runs pass with slow-corner delays.
+  extraction then read setup -3.200 ns, hold -0.43 ns at fast and 51 antenna nets: its hold repair on the extraction
+  before it did not survive its own reroute. That stage needs work before it closes hold. The netlist simulations with
+  fast-corner delays show the hold misses: six of the 16 scan chains lose bits and BIST counts failures in every
+  macro, while the same runs pass with slow-corner delays.
 - Ten clock buffers were left without a load by the clock stage. They are harmless, but the SDF and hand-off checks
   list them, and the clock stage should remove them.
 - Port registers' skew: 5 of the 109 `core_clk` port registers are up to 0.78 ns early. They hang on tree nets that
