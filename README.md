@@ -16,11 +16,13 @@ them. It is drawn from the routed database by `scripts/layout_picture.py` in the
 
 **Release 1.0, not signed off.** Release 1.0 is commit 4287785, built and judged by run r16 (record in
 `runs/r16_release.rst`). The sign-off command gives `SIGNOFF FAIL`: setup, hold, antennas, slew and capacitance, the
-port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed. Power, IR drop, DRC and
-parasitics failed only on their pending rows, which had nothing left to hold, and the slack check also on the rows of
-recovery and output hold: all of these now pass, and the rows are gone. The ECO stage, which repairs hold, slew and
-antennas on extracted parasitics, did not run in the release. Each open item is listed below and in `signoff/pending`
-with its figure and cause.
+port registers' clock skew, the netlist-to-RTL comparison and the mutant bar are missed, and the project's own scan
+wiring check reads 5.38% against 5%. Power, IR drop, DRC and parasitics failed only on their pending rows, which had
+nothing left to hold, and the slack check also on the rows of recovery and output hold: all of these now pass, and the
+rows are gone. The ECO stage, which repairs hold, slew and antennas on extracted parasitics, did not run in the
+release. Each open item is listed below and in `signoff/pending` with its figure and cause. The hand-off folder of the
+release (`make handoff`) passed every read-back, and the netlist checks pass with slow-corner delays but not with
+fast-corner ones.
 
 ## Targets and results
 
