@@ -19,5 +19,5 @@ r11,2026-12-20,c49bdc0,sign-off of the routed database (final stage from 5_2_rou
 r12,2026-12-20,b68215f,ECO stage (final stage and GDS),27025,52.23,-2.613,-202.3,0.050,4,0,,new clock tree without delay gates; BIST expected-value broadcast -3.280 ns extracted; ECO 792 diodes and 3372 nets rerouted (DRT to 0 in over an hour); not signed off
 r14,2026-12-20,83e6190,placement (stopped),27230,53.25,,,,,,,BIST check address staged in every port; placed cells outside the 52% tolerance; RTL trimmed in 0333ed5
 r15,2026-12-20,0333ed5,global route (stopped),27119,52.27,0.050,0.0,,2,,,antenna diodes on the global route: 1234 inserted, next round still running after 45 minutes single-threaded
-r15b,2026-12-20,cb0a3a2,detailed route (0 markers),27119,52.27,-0.710,-3.4,,2,0,,as r15 without the antenna diodes on the global route; detailed route 34 minutes; 304 antenna nets
+r15b,2026-12-20,3524227,detailed route (0 markers),27119,52.27,-0.710,-3.4,,2,0,,as r15 without the antenna diodes on the global route; detailed route 34 minutes; 304 antenna nets
 r16,2026-12-20,4287785,sign-off (final stage from 5_2_route),27119,52.27,-5.912,-100.4,-0.336,2,0,659364,release 1.0; SIGNOFF FAIL; BIST gating into A_MEN; no ECO stage; scan wiring 5.38%; power 32.28 and 48.45 mW; IR 0.68 and 0.50%; clock slew 115 ps
