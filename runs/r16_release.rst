@@ -4,8 +4,9 @@ r16: release 1.0
 Run r16 is the release run of Bangor-FB 1.0, at commit 4287785. Its stages through detailed routing were run by run
 r15b, on a side branch that removed the antenna step from the route stage (the same route script as commit 3524227,
 whose flow inputs through routing equal 4287785's; they differ in documents and the ECO script only). ``make`` in a
-clean checkout of 4287785 found those stages up to date by their content stamps. The final stage, the GDS, the whole
-sign-off and the hand-off ran in that checkout:
+clean checkout of 4287785 found those stages up to date by their content stamps. The final stage, the GDS and the
+whole sign-off ran in that checkout, and the hand-off and three of the project's checks ran again from later
+commits that change no flow input (see below):
 
 .. code-block:: text
 
