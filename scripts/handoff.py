@@ -302,7 +302,7 @@ def main():
         if sorted(found) != ["partially unannotated", "unannotated"]:
             faults.append(f"{label}: no parasitic annotation report")
         # The report lists each unannotated driver under its count; one whose net has no load is not a fault
-        unloaded = {line.split()[-1] for line in lines if line.startswith("readback: unloaded driver ")}
+        unloaded = {line.split()[-1] for line in lines if line.startswith("unloaded driver ")}
         listed = []
         if found.get("unannotated"):
             start = lines.index(f"Found {found['unannotated']} unannotated drivers.") + 1

@@ -65,6 +65,7 @@ def main():
         "{core_rst_n ring_rst_n tap_trst_n cell_in_* carrier_out_* ring_in_* tap_tms tap_tdi scan_*}]",
         "set_load 0.020 [all_outputs]",
         "report_parasitic_annotation -report_unannotated",
+        f"source {Path(__file__).resolve().parent / 'unloaded_drivers.tcl'}",
         f"write_sdf -divider . -include_typ -digits 4 -no_timestamp {args.out}",
     ]
     script = args.out.with_suffix(".tcl")
@@ -81,23 +82,17 @@ def main():
                                                   re.MULTILINE)]
     if len(counts) != 2:
         fail(f"no parasitic annotation report from sta (log {log})")
-    # A driver whose net has no load has no delay to annotate, and the clock stage can leave a buffer so (run r16)
-    if counts[0] and not counts[1]:
+    # A driver whose net has no load has no delay to annotate
+    unloaded = set(re.findall(r"^unloaded driver (\S+)$", result.stdout, re.MULTILINE))
+    if counts[0]:
         block = result.stdout.split("unannotated drivers.", 1)[1].split("Found", 1)[0]
         pins = [line.strip() for line in block.splitlines() if line.strip()]
         if len(pins) != counts[0]:
             fail(f"could not read the {counts[0]} unannotated drivers from the report (log {log})")
-        query = script.with_name(script.stem + "_loads.tcl")
-        query.write_text("\n".join(commands[:commands.index("link_design bangor_fb") + 1] + [
-            f'puts "LOADS {pin} [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins {{{pin}}}]] '
-            f'-filter {{direction == input}}]]"' for pin in pins]) + "\n")
-        loads = subprocess.run(["sta", "-no_init", "-exit", str(query)], capture_output=True, text=True)
-        found = dict(re.findall(r"^LOADS (\S+) (\d+)$", loads.stdout, re.MULTILINE))
-        if loads.returncode != 0 or len(found) != len(pins):
-            fail(f"could not count the loads of the unannotated drivers ({query})")
-        unloaded = [pin for pin in pins if found[pin] == "0"]
-        print(f"{len(unloaded)} drivers without parasitics have no load: {', '.join(unloaded)}")
-        counts[0] -= len(unloaded)
+        skipped = [pin for pin in pins if pin in unloaded]
+        if skipped:
+            print(f"{len(skipped)} drivers without parasitics have no load: {', '.join(skipped)}")
+        counts[0] -= len(skipped)
     if any(counts):
         fail(f"{counts[0]} drivers without parasitics and {counts[1]} partly without, in {args.spef} (log {log})")
     if not args.out.is_file() or args.out.stat().st_size == 0:

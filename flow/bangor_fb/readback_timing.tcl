@@ -28,15 +28,7 @@ if {$mode eq "annotation"} {
   puts "readback: views read"
   puts "readback: annotation $::env(CORNER)"
   report_parasitic_annotation -report_unannotated
-
-  # A driver whose net has no load has nothing to annotate
-  foreach net [get_nets *] {
-    set pins [get_pins -quiet -of_objects $net]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      puts "readback: unloaded driver [get_full_name $pin]"
-    }
-  }
+  source scripts/unloaded_drivers.tcl
   exit
 }
 
