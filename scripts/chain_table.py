@@ -13,6 +13,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from doc_tables import list_table, replace_section
+
 CHAINS = 16
 BEGIN = ".. chain table begin"
 END = ".. chain table end"
@@ -100,25 +102,12 @@ def table(summary, order, source, run):
         raise ValueError("; ".join(faults))
     lengths = [int(row[3]) for row in rows]
     latch_count = sum(len(summary[index][2]) for index in summary)
-    lines = [
-        f"{BEGIN}: written by scripts/chain_table.py from the chain file of run {run}",
-        "",
-        f".. list-table:: Scan chains of run {run}: {sum(lengths)} flops in chains of {min(lengths)} to "
-        f"{max(lengths)}, {latch_count} lockup latches",
-        "   :header-rows: 1",
-        "",
-        "   * - Chain",
-        "     - Scan input",
-        "     - Scan output",
-        "     - Flops",
-        "     - Clock of each segment (flop positions)",
-        "     - Lockup latch (after position)",
-    ]
-    for row in rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    lines += ["", END]
-    return lines
+    title = (f"Scan chains of run {run}: {sum(lengths)} flops in chains of {min(lengths)} to {max(lengths)}, "
+             f"{latch_count} lockup latches")
+    header = ("Chain", "Scan input", "Scan output", "Flops", "Clock of each segment (flop positions)",
+              "Lockup latch (after position)")
+    return [f"{BEGIN}: written by scripts/chain_table.py from the chain file of run {run}", "",
+            *list_table(title, header, rows), END]
 
 
 def main():
@@ -133,12 +122,10 @@ def main():
         lines = table(summary, order, arguments.chains, arguments.run)
     except (OSError, ValueError) as error:
         sys.exit(f"chain_table: FAIL, {error}")
-    text = arguments.doc.read_text().splitlines()
-    starts = [number for number, line in enumerate(text) if line.startswith(BEGIN)]
-    ends = [number for number, line in enumerate(text) if line == END]
-    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
-        sys.exit(f"chain_table: FAIL, {arguments.doc} needs one '{BEGIN}' line and one '{END}' line after it")
-    updated = text[:starts[0]] + lines + text[ends[0] + 1:]
+    try:
+        text, updated = replace_section(arguments.doc, lines, BEGIN, END)
+    except (OSError, ValueError) as error:
+        sys.exit(f"chain_table: FAIL, {error}")
     if arguments.check:
         if updated != text:
             sys.exit(f"chain_table: FAIL, the table in {arguments.doc} differs from {arguments.chains}")

@@ -16,6 +16,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from doc_tables import list_table, replace_section
+
 BEGIN = ".. pin table begin"
 END = ".. pin table end"
 SUPPLY = ("POWER", "GROUND")
@@ -101,14 +104,6 @@ def supply_rows(block, faults):
     return rows
 
 
-def list_table(title, header, rows):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    for row in [header, *rows]:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
-    return lines + [""]
-
-
 def main():
     parser = argparse.ArgumentParser(prog="pin_table.py")
     parser.add_argument("odb", type=Path)
@@ -146,12 +141,10 @@ def main():
         [(f"``{rail}``", *rest) for rail, *rest in supplies])
     lines.append(END)
 
-    text = arguments.doc.read_text().splitlines()
-    starts = [number for number, line in enumerate(text) if line.startswith(BEGIN)]
-    ends = [number for number, line in enumerate(text) if line == END]
-    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
-        sys.exit(f"pin_table: FAIL, {arguments.doc} needs one '{BEGIN}' line and one '{END}' line after it")
-    updated = text[:starts[0]] + lines + text[ends[0] + 1:]
+    try:
+        text, updated = replace_section(arguments.doc, lines, BEGIN, END)
+    except (OSError, ValueError) as error:
+        sys.exit(f"pin_table: FAIL, {error}")
     if arguments.check:
         if updated != text:
             sys.exit(f"pin_table: FAIL, the tables in {arguments.doc} differ from {arguments.odb}")
