@@ -475,6 +475,24 @@ set longest [tcl::mathfunc::max {*}$lengths]
 puts "scan: $total flops in $scan_chains chains of $shortest to $longest, $lockups lockup latches"
 if {$longest - $shortest > 1} { flow_error "chains differ by [expr {$longest - $shortest}] flops" }
 
+# Half perimeter of the first 0, 1, 2 and on nodes of a list
+proc half_perimeters {nodes} {
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  set result [list 0]
+  foreach node $nodes {
+    lassign $node member x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+    lappend result [expr {$x1 - $x0 + $y1 - $y0}]
+  }
+  return $result
+}
+
 # Scan enable tree
 # Placement's fanout repair buffers scan_en without regard to where its sinks are, which made this tree the largest
 # part of the scan wiring (140 mm in run r11). It is built again from the sinks' positions. The sinks are cut in two
@@ -490,32 +508,8 @@ proc split_groups {nodes size} {
     set sorted [lsort -integer -index $axis $nodes]
 
     # Half perimeters of every leading and trailing run of the sorted nodes
-    set x0 1e18
-    set y0 1e18
-    set x1 -1e18
-    set y1 -1e18
-    set leading [list 0]
-    foreach node $sorted {
-      lassign $node member x y
-      set x0 [expr {min($x0, $x)}]
-      set y0 [expr {min($y0, $y)}]
-      set x1 [expr {max($x1, $x)}]
-      set y1 [expr {max($y1, $y)}]
-      lappend leading [expr {$x1 - $x0 + $y1 - $y0}]
-    }
-    set x0 1e18
-    set y0 1e18
-    set x1 -1e18
-    set y1 -1e18
-    set trailing [list 0]
-    foreach node [lreverse $sorted] {
-      lassign $node member x y
-      set x0 [expr {min($x0, $x)}]
-      set y0 [expr {min($y0, $y)}]
-      set x1 [expr {max($x1, $x)}]
-      set y1 [expr {max($y1, $y)}]
-      lappend trailing [expr {$x1 - $x0 + $y1 - $y0}]
-    }
+    set leading [half_perimeters $sorted]
+    set trailing [half_perimeters [lreverse $sorted]]
 
     # Each side weighted by its number of groups
     foreach left [lsort -unique [list [expr {$groups / 2}] [expr {($groups + 1) / 2}]]] {
