@@ -4,11 +4,13 @@
 # delay gates behind it, and the hold that round 1 had repaired came back at -0.48 ns at the fast corner. Round 2
 # (5_3_eco to 5_4_eco) extracts the rerouted layout again and repairs what is left, and puts no diode on a clock
 # net. On r16's route the two rounds left hold at +0.31 ns at slow and +0.06 ns at fast, and 11 antenna nets.
+# Round 2 starts from the shift-mode hold repair of eco_shift.tcl, which runs on 5_3_eco in a session of its own and
+# lists the cells that it adds, and it repairs the antennas that its own reroute leaves.
 source flow/bangor_fb/setup.tcl
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
 if {$round ni {1 2}} { flow_error "ECO_ROUND must be 1 or 2, not $round" }
-set from [dict get {1 5_2_route 2 5_3_eco} $round]
+set from [dict get {1 5_2_route 2 5_4_eco_shift} $round]
 set name [dict get {1 5_3_eco 2 5_4_eco} $round]
 load_stage $build/$from.odb
 set started [clock seconds]
@@ -25,9 +27,19 @@ read_saved_parasitics ${name}_before
 report_stage_timing ${name}_before
 report_corners
 
-# Cells and clock nets before repair
+# Cells and clock nets before repair; the shift session's new cells count as new
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {$round == 2} {
+  set file [open $build/5_4_eco_shift.cells]
+  set shift_cells [split [string trim [read $file]] "\n"]
+  close $file
+  foreach inst_name $shift_cells {
+    if {![info exists before($inst_name)]} { flow_error "5_4_eco_shift.cells names $inst_name, which is not in the database" }
+    unset before($inst_name)
+  }
+  puts "ECO round $round: [llength $shift_cells] cells from the shift-mode hold repair"
 }
 set clock_nets [clock_tree_nets]
 puts "ECO round $round: [dict size $clock_nets] clock nets"
@@ -36,12 +48,11 @@ puts "ECO round $round: [dict size $clock_nets] clock nets"
 # Diodes only: jumper insertion rewrites the wires of routed nets that no cell change marks, and left diagonal
 # segments that stopped the detailed router (DRT-1010, run r10). Round 2 keeps no diode on a clock net, since
 # nothing after it would see the clock move.
-remove_fillers
-repair_antennas -ratio_margin 10 -diode_only
-if {$round == 2} {
+proc remove_clock_diodes {known_name clock_nets} {
+  upvar $known_name known
   set removed 0
-  foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])] || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists known([$inst getName])] || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
     set on_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -52,8 +63,12 @@ if {$round == 2} {
       incr removed
     }
   }
-  puts "ECO round $round: $removed diodes on clock nets taken out again"
+  puts "ECO round $::round: $removed diodes on clock nets taken out again"
 }
+
+remove_fillers
+repair_antennas -ratio_margin 10 -diode_only
+if {$round == 2} { remove_clock_diodes before $clock_nets }
 
 # Electrical limits
 # Round 1 buffers the long nets on placement estimates and reads the extracted parasitics again: the resizer gives
@@ -77,43 +92,222 @@ proc stronger_cell {master} {
   return $best
 }
 
-proc upsize_electrical {clock_nets} {
+# A buffer next to a pin: the buffer takes over the named input pins of the net (load side), or the net's driver
+# (driver side), so that the buffer drives what was cut off. It is placed on the pin and legalized with the other
+# new cells below.
+set eco_buffers 0
+proc eco_buffer {master_name location} {
+  set block [ord::get_db_block]
+  set name "eco${::round}_buffer_[incr ::eco_buffers]"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  lassign $location x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $inst $net]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc eco_buffer_loads {net iterms master_name {location ""}} {
+  if {$location eq ""} { set location [pin_location [lindex $iterms 0]] }
+  lassign [eco_buffer $master_name $location] inst output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm X] connect $output
+  [$inst findITerm A] connect $net
+}
+
+proc eco_buffer_driver {net master_name} {
+  set driver [net_driver $net]
+  lassign [eco_buffer $master_name [pin_location $driver]] inst input
+  $driver disconnect
+  $driver connect $input
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+}
+
+# Pins over slew or capacitance on the current parasitics, as a dict of net name to {net {iterms}} in the database
+# The report is read line by line: a line that names a violated pin but does not parse stops the stage.
+proc electrical_violators {clock_nets} {
   set report $::build/reports/${::name}_electrical_before.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
-  set drivers {}
+  set violators {}
   foreach line [split [read $file] "\n"] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    if {[string first VIOLATED $line] < 0} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+      flow_error "unparsed line in $report: $line"
+    }
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
+    if {$pin eq ""} { flow_error "$report names $pin_name, which is not a pin" }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[dict exists $clock_nets [$db_net getName]]} continue
+    if {![dict exists $violators [$db_net getName]]} { dict set violators [$db_net getName] [list $db_net {}] }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ni [lindex [dict get $violators [$db_net getName]] 1]} {
+      dict set violators [$db_net getName] [list $db_net [concat [lindex [dict get $violators [$db_net getName]] 1] [list $iterm]]]
     }
   }
   close $file
-  set resized 0
-  foreach instance [dict keys $drivers] {
-    set cell [get_cells $instance]
-    set stronger [stronger_cell [get_name [get_lib_cells -of_objects $cell]]]
-    if {$stronger eq ""} continue
-    replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
-    incr resized
-  }
-  puts "ECO round $::round: [dict size $drivers] drivers of nets over slew or capacitance, $resized sized up"
+  return $violators
 }
 
+# A point 5 um outside the macro's nearest edge to one of its pins, where a buffer for the pin can stand
+proc outside_macro {iterm} {
+  lassign [pin_location $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y]] \
+    [list [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]] \
+    [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]]] \
+    [list [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]]
+  return [lindex [lsort -integer -index 0 $edges] 0 1]
+}
+
+# Each net over slew or capacitance is repaired at its cause:
+# - a macro input over its limit gets a buffer of its own on the pin: the SRAMs allow 0.38 ns at the fast corner and
+#   0.6 ns at the slow one, and in run r17 their BIST address pins were driven over 1.4 mm by one size-16 buffer;
+# - a driver with a stronger size of the same function is sized up;
+# - a gate without one (o21ai_1, nor2_2, delay cells) gets a size-8 buffer next to it, which drives the net;
+# - a size-16 buffer over the limit gets a buffer next to each group of far loads (400 um).
+proc repair_electrical {clock_nets} {
+  set block [ord::get_db_block]
+  set counts {macro 0 sized 0 driver 0 far 0 port 0}
+  dict for {net_name violation} [electrical_violators $clock_nets] {
+    lassign $violation net iterms
+    set macro_pins {}
+    foreach iterm $iterms {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+    }
+    foreach iterm $macro_pins {
+      eco_buffer_loads $net [list $iterm] sg13g2_buf_4 [outside_macro $iterm]
+      dict incr counts macro
+    }
+    if {[llength $iterms] && [llength $macro_pins] == [llength $iterms]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      dict incr counts port
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger ne ""} {
+      if {![[$driver getInst] swapMaster [[ord::get_db] findMaster $stronger]]} { flow_error "cannot size up [[$driver getInst] getName] to $stronger" }
+      dict incr counts sized
+    } elseif {![string match sg13g2_buf_* $master]} {
+      eco_buffer_driver $net sg13g2_buf_8
+      dict incr counts driver
+    } else {
+      set points {}
+      foreach iterm [input_loads $net] { lappend points [concat [pin_location $iterm] [list $iterm]] }
+      lassign [pin_location $driver] x0 y0
+      foreach group [split_in_groups $points 400000] {
+        set far 0
+        foreach point $group {
+          if {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0) > 400000} { set far 1 }
+        }
+        if {!$far} continue
+        eco_buffer_loads $net [lmap point $group { lindex $point 2 }] sg13g2_buf_8
+        dict incr counts far
+      }
+    }
+  }
+  puts "ECO round $::round: electrical repair: [dict get $counts macro] macro pins buffered,\
+    [dict get $counts sized] drivers sized up, [dict get $counts driver] drivers buffered,\
+    [dict get $counts far] groups of far loads buffered, [dict get $counts port] nets driven by a port left"
+}
+
+# Setup paths through a gate that has no stronger size and drives a long wire
+# In run r17 the worst path ran through o21ai_1, xnor2_1 and nor2_2 gates whose outputs took 1.3 to 2 ns to cross
+# the die, and the rounds' sizing had nothing to offer them. Each such gate on a missing path gets a size-8 buffer
+# next to it when its output slew at the slow corner is over 0.8 ns.
+proc buffer_weak_drivers {clock_nets} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= 0.8} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_* $master] || [string match sg13g2_buf_* $master] || [stronger_cell $master] ne ""} continue
+      set net [$iterm getNet]
+      if {[dict exists $clock_nets [$net getName]]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {net_name net} $nets { eco_buffer_driver $net sg13g2_buf_8 }
+  puts "ECO round $::round: [dict size $nets] gates on failing setup paths buffered"
+}
+
+# Clock nets whose register pins come near the clock slew limit
+# The clock stage hangs far registers on buffers of their own, and some of those buffers sit up to 2 mm from the
+# leaf driver that also clocks nearby registers. In run r17 a register next to such a driver had 152 ps of slew at
+# typical against 150 (0.20 ns at slow). Where a leaf net's slowest register pin is over 0.18 ns at slow, each of
+# its buffer loads more than 400 um away gets a size-16 repeater halfway, which halves the wire that the driver sees.
+proc repair_clock_slew {clock_nets} {
+  set repeaters 0
+  dict for {net_name net} $clock_nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set worst 0.0
+    set far {}
+    lassign [pin_location $driver] x0 y0
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" || [[$inst getMaster] isBlock]} continue
+      if {[is_buffer $inst] || [is_clock_gate $inst]} {
+        lassign [pin_location $iterm] x y
+        if {abs($x - $x0) + abs($y - $y0) > 400000} { lappend far [list $iterm [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]] }
+        continue
+      }
+      set pin [sta::find_pin [pin_name $iterm]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= 0.18 || ![llength $far]} continue
+    foreach load $far {
+      lassign $load iterm x y
+      eco_buffer_loads $net [list $iterm] sg13g2_buf_16 [list $x $y]
+      incr repeaters
+    }
+  }
+  puts "ECO round $::round: $repeaters repeaters on clock nets near the slew limit"
+}
+
+# Round 1 buffers the input ports and repeats long wires on placement estimates. A buffer at each input port keeps
+# the outside load off the logic; 36 input ports met logic directly in run r17. The estimates' wire resistance put a
+# size-16 buffer on 4 mm of wire at 1.5 ns of slew where extraction found 3.4 ns (run r17), so wires longer than
+# 1 mm get repeaters whatever the estimate's slew.
 global_route -start_incremental
 if {$round == 1} {
   estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
+  set ports_before [llength [$block getInsts]]
+  buffer_ports -inputs -buffer_cell sg13g2_buf_4
+  puts "ECO round $round: [expr {[llength [$block getInsts]] - $ports_before}] input port buffers"
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
   read_saved_parasitics ${name}_before
 }
-upsize_electrical $clock_nets
+repair_electrical $clock_nets
+repair_clock_slew $clock_nets
 
-# Setup by sizing and pin swaps, hold by delay cells at the endpoints; hold keeps a margin for the reroute
+# Setup by sizing and pin swaps, then a buffer at weak gates on long wires; hold by delay cells at the endpoints,
+# with a margin for the reroute
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+buffer_weak_drivers $clock_nets
 repair_timing -hold -hold_margin 0.1
 
 # Only new and resized cells move
@@ -127,8 +321,25 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+# New cells that legalizing took far from where they were put
+set far_moves 0
+dict for {inst_name location} $wanted {
+  lassign $location x0 y0
+  lassign [[$block findInst $inst_name] getLocation] x y
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 50} {
+    puts [format "ECO round %d: %s (%s) moved %.1f um by legalizing" $round $inst_name \
+      [[[$block findInst $inst_name] getMaster] getName] $moved]
+    incr far_moves
+  }
+}
+puts "ECO round $round: $far_moves new or resized cells moved more than 50 um by legalizing"
 
 # Wires of every net on a new, resized or moved cell are removed, so the router joins them again
 set touched {}
@@ -157,7 +368,26 @@ global_connect
 check_supply_pins
 detailed_route -output_drc $build/reports/$name.drc.rpt \
   -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build/reports/$name.antenna.rpt
+set antenna_nets [check_antennas -report_file $build/reports/$name.antenna.rpt]
+if {![string is integer -strict $antenna_nets]} { flow_error "check_antennas gave no count: $antenna_nets" }
+
+# Round 2's reroute leaves antenna breaks of its own (13 nets in run r17) that nothing after it repairs: up to two
+# more passes of diodes, none on a clock net, each with a detailed route
+if {$round == 2} {
+  for {set pass 1} {$antenna_nets > 0 && $pass <= 2} {incr pass} {
+    array unset known
+    foreach inst [$block getInsts] { set known([$inst getName]) 1 }
+    remove_fillers
+    repair_antennas -ratio_margin 10 -diode_only
+    remove_clock_diodes known $clock_nets
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $build/reports/$name.drc_$pass.rpt -droute_end_iter 64 -verbose 1
+    set antenna_nets [check_antennas -report_file $build/reports/$name.antenna_$pass.rpt]
+    if {![string is integer -strict $antenna_nets]} { flow_error "check_antennas gave no count: $antenna_nets" }
+    puts "ECO round $round: antenna pass $pass leaves $antenna_nets nets"
+  }
+}
 global_connect
 check_supply_pins
 puts "$name runtime [expr {[clock seconds] - $started}] s"
