@@ -288,17 +288,19 @@ proc repair_clock_slew {clock_nets} {
   puts "ECO round $::round: $repeaters repeaters on clock nets near the slew limit"
 }
 
-# Round 1 buffers the input ports and repeats long wires on placement estimates. A buffer at each input port keeps
-# the outside load off the logic; 36 input ports met logic directly in run r17. The estimates' wire resistance put a
-# size-16 buffer on 4 mm of wire at 1.5 ns of slew where extraction found 3.4 ns (run r17), so wires longer than
-# 1 mm get repeaters whatever the estimate's slew.
+# Round 1 buffers the input ports and repairs slew and capacitance on placement estimates. A buffer at each input
+# port keeps the outside load off the logic; 36 input ports met logic directly in run r17. Repeaters every 1 mm
+# whatever the estimate's slew (repair_design -max_wire_length 1000) were tried on r17's route: 846 buffers, 457 of
+# them placed over the SRAM array and legalized up to 720 um away into the strips, 570 mm more wire, and a detailed
+# route at 3,276 shorts and spacing faults on Metal4 and Metal5 after eight passes (r17's round 1: 277). Long nets
+# that stay over slew are left to the repair on the extraction below, whose buffers stand next to their loads.
 global_route -start_incremental
 if {$round == 1} {
   estimate_parasitics -placement
   set ports_before [llength [$block getInsts]]
   buffer_ports -inputs -buffer_cell sg13g2_buf_4
   puts "ECO round $round: [expr {[llength [$block getInsts]] - $ports_before}] input port buffers"
-  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+  repair_design -slew_margin 20 -cap_margin 20
   read_saved_parasitics ${name}_before
 }
 repair_electrical $clock_nets
