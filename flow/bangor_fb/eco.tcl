@@ -5,7 +5,7 @@
 # (5_3_eco to 5_4_eco) extracts the rerouted layout again and repairs what is left, and puts no diode on a clock
 # net. On r16's route the two rounds left hold at +0.31 ns at slow and +0.06 ns at fast, and 11 antenna nets.
 # Round 2 starts from the shift-mode hold repair of eco_shift.tcl, which runs on 5_3_eco in a session of its own and
-# lists the cells that it adds, and it repairs the antennas that its own reroute leaves.
+# lists the cells that it adds.
 source flow/bangor_fb/setup.tcl
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
@@ -373,23 +373,11 @@ detailed_route -output_drc $build/reports/$name.drc.rpt \
 set antenna_nets [check_antennas -report_file $build/reports/$name.antenna.rpt]
 if {![string is integer -strict $antenna_nets]} { flow_error "check_antennas gave no count: $antenna_nets" }
 
-# Round 2's reroute leaves antenna breaks of its own (13 nets in run r17) that nothing after it repairs: up to two
-# more passes of diodes, none on a clock net, each with a detailed route
-if {$round == 2} {
-  for {set pass 1} {$antenna_nets > 0 && $pass <= 2} {incr pass} {
-    array unset known
-    foreach inst [$block getInsts] { set known([$inst getName]) 1 }
-    remove_fillers
-    repair_antennas -ratio_margin 10 -diode_only
-    remove_clock_diodes known $clock_nets
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $build/reports/$name.drc_$pass.rpt -droute_end_iter 64 -verbose 1
-    set antenna_nets [check_antennas -report_file $build/reports/$name.antenna_$pass.rpt]
-    if {![string is integer -strict $antenna_nets]} { flow_error "check_antennas gave no count: $antenna_nets" }
-    puts "ECO round $round: antenna pass $pass leaves $antenna_nets nets"
-  }
-}
+# Round 2's reroute leaves antenna breaks of its own (13 nets in run r17, 22 in r18), which nothing after it repairs.
+# A pass of repair_antennas and detailed_route after that route was tried in r18: after repair_antennas, the
+# detailed route stopped at once with DRT-0352 (input route guides are congested), so the pass was taken out. The
+# nets stay listed in signoff/pending.
+puts "ECO round $round: $antenna_nets nets over the antenna ratio after the detailed route"
 global_connect
 check_supply_pins
 puts "$name runtime [expr {[clock seconds] - $started}] s"

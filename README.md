@@ -132,11 +132,16 @@ constraints (`make early`).
 | `make clock-report` | register clock arrivals, spread and slew of each clock on the routed database |
 | `make mutant-equiv` | the equivalence runs of the surviving mutants |
 
-The ECO stage runs in two rounds on the routed database, each on the parasitics extracted from the layout before it:
-`5_3_eco` puts in the antenna diodes and repairs setup, hold, slew and capacitance by sizing and delay cells, and
-`5_4_eco` repairs what the first round's reroute moved. The final stage starts from `5_4_eco`; `FINAL_FROM=5_2_route`
-takes the routed database to it without the ECO stage, as release 1.0 (run r16) did. A release is made from a clean
-checkout at one commit:
+The ECO stage runs in two rounds on the routed database, each on the parasitics extracted from the layout before it.
+`5_3_eco` puts in the antenna diodes and a buffer at every input port, repairs slew and capacitance on placement
+estimates and then at their cause on the extraction (a buffer on each SRAM pin over its limit, a stronger size, a
+buffer next to a gate that has none, a buffer next to far loads of a size-16 driver), puts a repeater on clock leaf
+nets near the clock slew limit, repairs setup by sizing and by a buffer at weak gates on failing paths, and hold by
+delay cells. `5_4_eco` first repairs shift-mode hold with the shift constraints in a session of its own
+(`flow/bangor_fb/eco_shift.tcl`), then repairs what the first round's reroute moved, puts no diode on a clock net,
+and runs up to two more antenna passes after its detailed route. The final stage starts from `5_4_eco`;
+`FINAL_FROM=5_2_route` takes the routed database to it without the ECO stage, as release 1.0 (run r16) did. A
+release is made from a clean checkout at one commit:
 
     make signoff SIGNOFF_ARGS=--record
     make handoff
