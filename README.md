@@ -9,83 +9,91 @@ full scan (16 chains) and the memory BIST of all 14 SRAMs. It is built flat in I
 
 ![Layout of Bangor-FB](runs/layout.png)
 
-The picture shows the final layout of run r17: the twelve symbol SRAMs in three rows and the two position SRAMs on the
+The picture shows the final layout of run r18: the twelve symbol SRAMs in three rows and the two position SRAMs on the
 east edge in grey, the standard cells coloured by unit (light grey for buffers, ties and diodes) in the west strip,
 channel A, channel B along the south edge and the east strip, and the TopMetal1 supply straps drawn lightly over
 them. It is drawn from the routed database by `scripts/layout_picture.py` in the final stage.
 
-**Release 1.1, not signed off.** Release 1.1 is commit 2393248, built and judged by run r17 (record in
-`runs/r17_release.rst`). The sign-off command gives `SIGNOFF OPEN`: every check that fails is on the pending list
-(`signoff/pending`), so the design is not signed off. Setup at the slow corner misses by 0.746 ns on 8 endpoints,
-hold misses only in shift mode and only on functional D pins of the ring-to-core crossings, and antennas (13 nets),
-slew and capacitance, clock slew (2 pins at 152 ps) and the mutant bar are missed; the project's scan wiring check
-reads 5.67% against 5%. The netlist-to-RTL comparison, DRC, LVS, power and IR drop pass. The netlist checks (scan
-with the RTL capture comparison, X after reset, TAP and BIST on good memories and with faults in two macros) pass
-with zero delay and with the final extraction's delays at the slow and the fast corner, and the hand-off folder
-(`make handoff`) passed every read-back. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
+**Not signed off. Release 1.1 is still the hand-off.** Release 1.1 is commit 2393248, built and judged by run r17
+(record in `runs/r17_release.rst`), with its hand-off folder. The latest sign-off run is r18, at commit 61a1b72
+(record in `runs/r18_closure.rst`). It was not made a release: its hand-off folder was not built, and its setup
+is worse than r17's. The sign-off command gives `SIGNOFF OPEN` for r18. In r18:
+
+- hold passes in every mode and corner, shift mode included;
+- clock slew passes;
+- setup at the slow corner misses by 1.924 ns on 16 endpoints (r17: 0.746 ns);
+- antennas: 22 nets (r17: 13);
+- slew and capacitance: 95 and 3 pins at slow (r17: 46 and 2);
+- the mutant bar is missed;
+- the project's scan wiring check reads 6.16% against 5%.
+
+24 checks pass, among them DRC, LVS, the netlist-to-RTL comparison, power and IR drop. Every one of the project's netlist checks passes, with zero delay and with the final extraction's delays at the slow and the fast corner. These checks are scan with the RTL capture comparison, X after reset, and TAP and BIST on good memories and with faults in two macros. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
 
 ## Targets and results
 
-Run r17 is release 1.1 (commit 2393248, both ECO rounds). Run r16 is release 1.0, for comparison. Figures are the
+Run r18 is the latest sign-off run (commit 61a1b72). Run r17 is release 1.1, for comparison. Figures are the
 sign-off command's unless the row says otherwise.
 
-| Target | Specification | r17 (release 1.1) | r16 (release 1.0) |
+| Target | Specification | r18 (latest run) | r17 (release 1.1) |
 |---|---|---|---|
 | Throughput, sustained 32K | at most 6 cycles per carrier | 1.000 | 1.000 |
 | BIST run, all 14 macros | at most 30,000 core cycles | 20,487 | 20,487 |
 | Read-path latency | at most 8 cycles | 8, held by the checker in the top in every bench run | 8 |
-| Size | about 30,000 cells | 27,401 at synthesis (24,616 without buffers and ties) | 27,105 |
+| Size | about 30,000 cells | 27,401 at synthesis (24,616 without buffers and ties) | the same |
 | Outline | 7,405,000 to 7,410,000 um2 | 3596.64 x 2060.10 um, 7,409,438 um2 | the same |
-| Utilization of the free area | 52% | 52.98% placed (project's check) | 52.27% |
-| Scan chains | 16, lengths within one flop | 16 of 313 to 314 flops, 1 lockup latch (project's check) | 16 of 311, 1 lockup latch |
-| Scan wiring | under 5% of signal wirelength | 5.67% (project's check) | 5.38% |
-| Setup, slow corner | closes | -0.746 ns in func, capture and bist (8 endpoints, TNS -1.85 ns, read interleaver into the read enables); shift passes | -5.912 ns |
-| Setup, typical and fast | closes | pass | -1.351 ns at typical |
-| Hold | closes | func, capture, bist: pass at every corner; shift: -0.527 ns at slow, -0.456 ns at fast, on crossing D pins | -0.336 ns at fast in every mode |
-| Recovery, removal, output hold | close | pass | pass |
-| Clock slew at typical | at most 150 ps | 152.4 ps on 2 of 5,420 pins | 115 ps |
-| Port registers' clock skew | within 500 ps of the mean | 313 ps at slow, pass | 783 ps |
-| Slew and capacitance | Liberty's | 46 pins over slew and 2 over capacitance at slow; 15 SRAM BIST address pins over 0.38 ns at fast | 230 and 58 |
-| Port buffers | every digital port | 36 input ports drive logic directly | 46 ports |
-| Antennas | none | 13 nets | 304 nets |
+| Utilization of the free area | 52% | 52.98% placed (project's check) | the same |
+| Scan chains | 16, lengths within one flop | 16 of 313 to 314 flops, 1 lockup latch (project's check) | the same |
+| Scan wiring | under 5% of signal wirelength | 6.16% (project's check) | 5.67% |
+| Setup, slow corner | closes | -1.924 ns in func, capture and bist (16 endpoints, TNS -4.995 ns, into `result_i[0]`, whose clock arrives at 5.40 ns); shift passes | -0.746 ns (8 endpoints) |
+| Setup, typical and fast | closes | pass (+3.026 ns at typical) | pass |
+| Hold | closes | pass in every mode and corner | shift: -0.527 ns at slow, -0.456 ns at fast |
+| Recovery, removal, output hold | close | pass (recovery +2.526 ns at slow) | pass |
+| Clock slew at typical | at most 150 ps | pass | 152.4 ps on 2 of 5,420 pins |
+| Port registers' clock skew | within 500 ps of the mean | 314 ps at slow, pass | 313 ps at slow |
+| Slew and capacitance | Liberty's | 95 pins over slew and 3 over capacitance at slow (worst 4.73 ns, 652 fF) | 46 and 2; 15 SRAM BIST address pins at fast |
+| Port buffers | every digital port | 4 output ports (`scan_out[3]`, `[5]`, `[7]`, `[10]`) meet logic directly; every input port is buffered | 36 input ports drive logic directly |
+| Antennas | none | 22 nets | 13 nets |
 | DRC | clean | clean | clean |
 | LVS, routing | clean | clean, 0 router markers | clean |
-| Power, 32K traffic, typical | | 32.68 mW | 32.28 mW |
-| Power, parallel BIST, typical | | 48.46 mW | 48.45 mW |
-| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST | 0.68%, 0.50% |
-| Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | the same |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | the same |
-| Gate simulation, equivalence, LVS, crossings, structure | pass | pass | pass |
-| Netlist against RTL | pass | pass | fail (synthesis with `-nordff`) |
+| Power, 32K traffic, typical | | 32.93 mW | 32.68 mW |
+| Power, parallel BIST, typical | | measured by the run's BIST sign-off; see `runs/r18_closure.rst` | 48.46 mW |
+| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.63% (VSS) and 0.58% (VDD) on traffic; BIST in `runs/r18_closure.rst` | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
+| Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 25 of 30 (open), 20 of 20 |
+| Gate simulation, equivalence, crossings, structure | pass | pass | pass |
+| Netlist against RTL | pass | pass | pass |
 | Netlist checks, zero delay: scan shift with RTL capture comparison, X after reset, TAP and BIST | pass | pass | pass |
-| Netlist checks with slow and fast delays | pass | pass at both corners (X, scan, TAP, BIST on good memories and with faults in two macros) | fast: scan and BIST failed |
+| Netlist checks with slow and fast delays | pass | pass at both corners (X, scan, TAP, BIST on good memories and with faults in two macros) | pass at both corners |
 
 The clock figures of the project's own report (`make clock-report`, routed database, extracted parasitics) are in
-`runs/r17_release.rst`.
+`runs/r18_closure.rst`.
 
 ## Open items
 
-- Setup (-0.746 ns at slow, 8 endpoints): the read interleaver's `read_pointer[0]` reaches `read_enable[2]` and
-  `[4]` through single-strength gates (`o21ai_1`, `xnor2_1`, `nor2_2`) that drive long wires at 1.3 to 2.0 ns each.
-  The ECO rounds repair setup by sizing only, and the library has no stronger `o21ai` or `xnor2`. The planned fix is
-  a buffer at each such driver in the ECO stage.
-- Hold in shift mode (-0.527 ns at slow, -0.456 ns at fast, 7 to 18 endpoints): all on the functional D pins of the
-  ring-to-core request and status crossings. The clock stage repairs shift-mode hold in its own session, but the ECO
-  rounds repair only the flow's constraints, and round 1's diodes moved the core tree against the ring tree. In shift
-  mode scan enable does not select these D pins; the netlist scan checks pass at both corners. The fix is a shift-mode
-  hold session in the ECO stage, as in the clock stage.
-- Antennas: 13 nets after the two ECO rounds (991 and 115 diodes), ratios 244 to 306 on Metal3.
-- Slew and capacitance: 46 pins over slew and 2 over capacitance at slow, and 15 SRAM BIST address pins over the
-  macros' 0.38 ns limit at fast. 36 input ports drive logic with no buffer between, because the flow never runs
-  `buffer_ports`: this was already so in r16 and earlier, under the same pending row.
-- Clock slew: 2 of 5,420 clock pins at 152.4 ps at typical (`symbol_config[10]_reg`). The project's clock report
-  reads a core spread of 3.78 ns at slow (0.32 to 4.10 ns) with a slew of up to 1.29 ns at slow on some pin, which
-  is not yet explained.
-- Mutants: 25 of 30 against 26. The five survivors change no port, each shown by an equivalence run on the mutated
-  module (`make mutant-equiv`; mutant 3 is proved for 32K only, the size that uses it).
-- Scan wiring: 5.67% of the routed signal wire against 5%, after three attempts (r11: 6.98%, r16: 5.38%). The scan
-  enable tree is the largest part, at about twice the Steiner estimate of its sinks.
-- Not run: the stricter antenna deck on the GDS.
+- Setup (-1.924 ns at slow, 16 endpoints). `result_i[0]` is clocked at 5.40 ns at slow, against a core mean of
+  2.86 ns. Its leaf buffer sits at the end of a 2.4 mm branch net from channel A to channel B, and that buffer
+  takes 2.61 ns. Hold repair therefore put delay cells on the paths into it, and setup then misses:
+  - five of them come from the shift-mode session of ECO round 2;
+  - one, of 2.16 ns and driving a long wire, comes from round 2's own repair.
+
+  r17's miss, on the read interleaver's single-strength gates, is gone: the ECO stage now buffers such gates. The
+  planned fixes: keep the shift-mode session off the endpoints that setup needs, and shorten that branch in the
+  clock stage.
+- Slew and capacitance (95 and 3 pins at slow). Hold delay cells drive long wires after legalizing moved them away
+  from their pins, and no later repair sees them. The worst pin is a scan input at 4.73 ns, and `hold27360` drives
+  652 fF.
+- Antennas (22 nets). They all come from round 2's reroute. An antenna pass after that route stopped with DRT-0352
+  (input route guides are congested), so it was taken out.
+- Mutants: 25 of 30 against 26. Each of the five survivors changes no port, as an equivalence run on the mutated
+  module shows (`make mutant-equiv`; mutant 3 is proved for 32K only, the size that uses it).
+- Scan wiring: 6.16% of the routed signal wire against 5%, after three attempts (r17: 5.67%). The scan enable tree
+  is the largest part, at about twice the Steiner estimate of its sinks. The shift-mode hold cells on scan inputs
+  add to it in r18.
+- The stricter antenna deck was run by hand on r17's GDS only (12 minutes), not on r18's. It counts gates without
+  a diode below the metal that breaks the ratio. Over 220, it found:
+  - 9 gates on Metal3;
+  - 17 on Metal4;
+  - 37 on Metal5 and the top metals, the highest at 827.
 
 ## RTL freeze
 
