@@ -147,8 +147,8 @@ Commit 61a1b72 takes those rows out and gives the others r18's figures.
      - 25 of 30 (bar 26), 20 of 20 in control
      - the same
 
-The command's BIST power and IR drop run was still going when this record was written, so its figures are not
-here.
+The command's run on the parallel BIST workload (``--only power,ir -D workload=test=bist -D power_mode=bist``)
+gives 48.61 mW (r17: 48.46 mW) and an IR drop of 0.40% on VSS and 0.49% on VDD (r17: the same).
 
 Project checks
 --------------

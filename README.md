@@ -56,8 +56,8 @@ sign-off command's unless the row says otherwise.
 | DRC | clean | clean | clean |
 | LVS, routing | clean | clean, 0 router markers | clean |
 | Power, 32K traffic, typical | | 32.93 mW | 32.68 mW |
-| Power, parallel BIST, typical | | measured by the run's BIST sign-off; see `runs/r18_closure.rst` | 48.46 mW |
-| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.63% (VSS) and 0.58% (VDD) on traffic; BIST in `runs/r18_closure.rst` | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
+| Power, parallel BIST, typical | | 48.61 mW | 48.46 mW |
+| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.63% (VSS) and 0.58% (VDD) on traffic; 0.40% and 0.49% on BIST | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
 | Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 25 of 30 (open), 20 of 20 |
 | Gate simulation, equivalence, crossings, structure | pass | pass | pass |
