@@ -140,13 +140,15 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	EXTRACT_DB=$(BUILD)/5_2_clock.odb EXTRACT_NAME=5_3_eco_before $(ECO) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 	ECO_ROUND=1 $(ECO) $(FLOW)/eco.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log
 
-# Round 2 starts with the shift mode's hold repair, which reads its own constraints in a session of its own
+# Round 2 starts with the shift mode's hold repair, which reads its own constraints in a session of its own, after
+# a session that lists the nets of near-critical functional paths under the functional constraints
 $(STAMPS)/eco2.sha: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW)/eco_shift.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) constraints/shift.sdc,)
+	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW)/eco_shift.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) $(CONSTRAINTS) constraints/func.sdc constraints/shift.sdc,)
 
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.sha
 	EXTRACT_DB=$(BUILD)/5_3_eco.odb EXTRACT_NAME=5_4_eco_before $(ECO) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
-	$(ECO) $(FLOW)/eco_shift.tcl 2>&1 | tee -a $(LOGS)/5_4_eco.log
+	ECO_SHIFT_STEP=protect $(ECO) $(FLOW)/eco_shift.tcl 2>&1 | tee -a $(LOGS)/5_4_eco.log
+	ECO_SHIFT_STEP=repair $(ECO) $(FLOW)/eco_shift.tcl 2>&1 | tee -a $(LOGS)/5_4_eco.log
 	ECO_ROUND=2 $(ECO) $(FLOW)/eco.tcl 2>&1 | tee -a $(LOGS)/5_4_eco.log
 
 # FINAL_FROM=5_2_route takes the routed database to the final stage without the ECO stage

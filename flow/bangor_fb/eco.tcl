@@ -462,13 +462,58 @@ dict for {net_name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO round $round: [dict size $touched] nets to route again, $touched_clocks of them clock nets"
+# The shift session made its cells outside any incremental global route, and the router does not take every net
+# made before the window starts: in run r19, 8 of the 82 nets on the outputs of its cells got no guide and kept no
+# wire to the end. Moving the cells inside the window was not enough (a probe on r19's database: 41 of 82 nets
+# without guides); each such net made again inside the window was routed (0 of 82). A net of a shift cell with no
+# wire and no guide is therefore made again here under its own name, with the same pins.
+if {$round == 2} {
+  set renewed 0
+  foreach inst_name $shift_cells {
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+      set net_name [$net getName]
+      set new [odb::dbNet_create $block ${net_name}_renewed]
+      $new setSigType [$net getSigType]
+      foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $new
+      }
+      foreach port [$net getBTerms] {
+        $port disconnect
+        $port connect $new
+      }
+      odb::dbNet_destroy $net
+      $new rename $net_name
+      dict set touched $net_name $new
+      incr renewed
+    }
+  }
+  puts "ECO round $round: $renewed nets of the shift session's cells made again inside the incremental route"
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$name.congestion.rpt
+set unguided {}
+dict for {net_name net} $touched {
+  if {[llength [$net getGuides]] == 0} { lappend unguided $net_name }
+}
+# The detailed route takes only nets with guides; the check after it decides
+puts "ECO round $round: [llength $unguided] nets to route have no global route guide: [lrange $unguided 0 19]"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_supply_pins
 detailed_route -output_drc $build/reports/$name.drc.rpt \
   -droute_end_iter 64 -verbose 1
+# Every signal net with two pins or more has a wire; in run r19, 15 nets had none after round 2 (7 from the clock ECO
+# stage, 8 from the shift session) and only sign-off found them
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { flow_error "[llength $unrouted] nets have no wire after the detailed route: [lrange $unrouted 0 19]" }
 set antenna_nets [check_antennas -report_file $build/reports/$name.antenna.rpt]
 if {![string is integer -strict $antenna_nets]} { flow_error "check_antennas gave no count: $antenna_nets" }
 
