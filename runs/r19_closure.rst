@@ -183,6 +183,11 @@ Stage figures by probe
 On ``5_2_clock`` with the extraction ``5_3_eco_before``, every mode's constraints were timed at both corners with
 OpenSTA, in one session (``read_spef -corner`` for each), at the flow's derates and uncertainty:
 
+Correction (run r20): this probe read each mode's constraint file on top of the flow constraints that the session
+had loaded first, and a file read on top of another adds to it. The figures below are therefore not those of each
+mode alone; in shift mode, the flow constraints' hold false paths between ``ring_clk`` and ``core_clk`` stayed in
+force (``runs/r20_closure.rst``).
+
 .. list-table::
    :header-rows: 1
 

@@ -169,9 +169,12 @@ pin over its limit, a stronger size, a buffer next to a gate that has none, a bu
 driver), puts a repeater on clock leaf nets near the clock slew limit, repairs setup by sizing and by a buffer at
 weak gates on failing paths, and hold by delay cells, which it moves onto their loads; a delay cell that legalizing
 still takes more than 50 um from a load gets a size-8 buffer at its output. `5_4_eco` first repairs shift-mode hold
-with the shift constraints in a session of its own (`flow/bangor_fb/eco_shift.tcl`), which leaves alone the nets of
-functional paths with less than 0.5 ns of setup slack at slow; it then repairs what the first round's reroute moved
-and puts no diode on a clock net. No antenna pass follows its detailed route (see the open items). The final stage
+in two sessions of its own (`flow/bangor_fb/eco_shift.tcl`): the first lists, under the functional constraints, the
+nets of functional paths with less than 0.5 ns of setup slack at slow, and the second reads the shift constraints
+alone and repairs hold with those nets left alone (a constraint file read on top of another adds to it). Round 2
+then makes the nets of those cells that have no wire and no guide again inside its incremental global route,
+repairs what the first round's reroute moved and puts no diode on a clock net. Both rounds stop with an error if any
+signal net is left without a wire after their detailed route, and the clock ECO stage if a net that it touched is. No antenna pass follows its detailed route (see the open items). The final stage
 starts from `5_4_eco`; `FINAL_FROM=5_2_route` takes the routed database to it without the ECO stage, as release 1.0
 (run r16) did. A release is made from a clean checkout at one commit:
 
