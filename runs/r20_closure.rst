@@ -114,7 +114,9 @@ Sign-off
 --------
 
 The sign-off command's checks, at 14 threads, against the pending rows of r19 that the checkout held. Its verdict
-cannot be a pass: four checks fail.
+is **SIGNOFF FAIL**: drc, parasitics, slack and clocks fail, and mutants, routing, antenna and electrical are open
+under their rows. 20 checks pass. The rows now in ``signoff/pending`` cover every miss below; the parasitics row
+is gone.
 
 - **parasitics**: every loaded net has parasitics at every corner (r19: 15 without). The check fails only because
   r19's pending row for it had nothing left under it. The row is removed.
@@ -139,15 +141,82 @@ cannot be a pass: four checks fail.
   fast, against 1.5 ns (5, 3 and 1 of 140 port registers over). The worst is
   ``u_align_buffer.g_entry[42].stored_word[11]_reg``, a chain head, clocked at 4.955 ns against a mean of
   2.594 ns. This is the alignment-buffer clock spread above. Clock slew passes.
+- **drc**: one ``TM1.b`` marker (TopMetal1 space or notch, 1.64 um) at (776.14, 1250.59) um, the place of the
+  routing check's two markers. The other DRC items pass; LVS passes.
 - **electrical** (open): 98 pins over their slew limit at slow, 66 at typical and 29 at fast (r19: 63, 17 and 10).
   The worst is ``eco2_buffer_18/A`` at 4.548 ns against 2.507 ns. It sits on ``net23475``, where one size-16
   buffer drives 4.9 mm of routed wire over a 1.9 x 1.4 mm box to six loads. Round 2 buffers the far loads where
   they stand, but the trunk to them stays one wire.
 - **antenna** (open): 14 nets (r19: 14), the worst ``result_i[3]`` on Metal4 at a ratio of 615.
 - **mutants** (open): 25 of 30 (bar 26), 20 of 20 in control; the same five survivors.
-- passed: design, size, placement, structure, grid, bench, coverage, equiv, crossings, corners, macros,
-  exceptions, constrained, sdc, gatesim, power and ir (IR drop 0.59% on VDD and 0.64% on VSS with the traffic
+- passed: design, size, placement, structure, grid, bench, coverage (99.9% of lines, 99.4% of branches), equiv,
+  crossings, corners, macros, exceptions, constrained, sdc, gatesim, power, ir, lvs, rtl and goals (IR drop 0.59% on VDD and 0.64% on VSS with the traffic
   workload, from the command's own logs).
 
-The remaining checks (lvs, drc, levels, goals and the record), the parallel-BIST power and IR run and the
-project's netlist checks were still running when this part was written.
+Worst slack of each mode and corner, in ns, from the command's report (func, capture and bist read the same
+figures except recovery, where capture's are shift's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Recovery
+     - Removal
+   * - func, capture, bist; slow
+     - -0.356 (3 endpoints)
+     - +0.121
+     - +1.915 (capture +2.991)
+     - +0.739
+   * - func, capture, bist; typical
+     - +3.000
+     - +0.011
+     - +4.768 (capture +5.661)
+     - +0.411
+   * - func, capture, bist; fast
+     - +3.999
+     - -0.035 (2 endpoints)
+     - +6.456 (capture +7.230)
+     - +0.231
+   * - shift; slow, typical, fast
+     - +4.294, +6.531, +7.858
+     - +0.121, +0.011, -0.035
+     - +2.991, +5.661, +7.230
+     - +0.739, +0.411, +0.231
+
+Clock slew at typical: 140.2 ps on the worst of 5,420 clock pins (limit 150 ps). The command's clock figures: mean
+register latency 2.594 ns and register skew 3.053 ns at slow. Power with the traffic workload at typical:
+33.30 mW (r18: 32.93 mW), of which 12.11 mW in the clock network. Wire: 4,390 mm.
+
+The record wrote 15 figures to ``runs/signoff.csv`` (setup -0.356 ns, hold -0.035 ns, 33.30 mW, 4,390 mm of wire,
+714,264 um2 of cells). The parallel-BIST run of power and IR drop, in the same ``make signoff``: 48.83 mW at
+typical (r18: 48.61 mW), IR drop 0.41% on VSS and 0.49% on VDD; both pass.
+
+The project's own checks
+------------------------
+
+In the same ``make signoff``:
+
+- scan shift, X after reset, and TAP and BIST on the final netlist pass with zero delay and with the final
+  extraction's delays at slow and at fast, BIST with good memories and with faults in two macros (BIST
+  20,487 cycles);
+- the scan wiring check fails: 5.96% of the routed signal wire against 5% (r18: 6.16%). The scan enable tree
+  takes 127.7 mm over 747 nets, the chain links 43.4 mm and the scan branches split off functional nets 81.5 mm.
+  The 16 chains hold 313 to 314 flops, with one lockup latch;
+- the clock report (``make clock-report``, routed database, extraction) at slow: ``core_clk`` registers from
+  2.251 to 5.456 ns, mean 2.724 ns, the latest ``u_align_buffer.g_entry[43].stored_word[20]``; ``ring_clk`` 1.973
+  to 3.418 ns, mean 2.674 ns; ``tap_tck`` mean 1.983 ns; the SRAM clocks 0.213 to 1.052 ns ahead of the core
+  registers' mean (the plan asks for 0.4 to 0.8 ns; ``u_symbol_port_b1_m5`` at 0.213 ns, ``b0_m4`` and ``b1_m4``
+  at 0.339 and 0.322 ns, ``b0_m1`` and ``b1_m1`` at 1.045 and 1.052 ns, ``b0_m2`` and ``b1_m2`` at 0.915 and
+  0.917 ns are outside it).
+
+Next
+----
+
+- The alignment buffer's clocks: clone each entry's clock gate by position, or keep each entry's flops together,
+  then rerun from the clock stage. That is the cause behind the shift-mode port skew, the 1,032 hold cells of
+  round 1 and part of the setup miss.
+- A scripted ECO stage on the routed database for the last misses: delay cells at the two hold endpoints, and a
+  reroute of ``net22193`` away from the VSS strap.
+- Repeaters along the long trunks that round 2 leaves over slew.

@@ -9,71 +9,59 @@ full scan (16 chains) and the memory BIST of all 14 SRAMs. It is built flat in I
 
 ![Layout of Bangor-FB](runs/layout.png)
 
-The picture shows the final layout of run r18: the twelve symbol SRAMs in three rows and the two position SRAMs on the
+The picture shows the final layout of run r20: the twelve symbol SRAMs in three rows and the two position SRAMs on the
 east edge in grey, the standard cells coloured by unit (light grey for buffers, ties and diodes) in the west strip,
-channel A, channel B along the south edge and the east strip, and the TopMetal1 supply straps drawn lightly over
-them. It is drawn from the routed database by `scripts/layout_picture.py` in the final stage.
+channel A, channel B along the south edge and the east strip. It is drawn from the routed database by
+`scripts/layout_picture.py` in the final stage.
 
 **Not signed off. Release 1.1 is still the hand-off.** Release 1.1 is commit 2393248, built and judged by run r17
-(record in `runs/r17_release.rst`), with its hand-off folder. The latest sign-off run is r18, at commit 61a1b72
-(record in `runs/r18_closure.rst`). It was not made a release: its hand-off folder was not built, and its setup
-is worse than r17's. The sign-off command gives `SIGNOFF OPEN` for r18. In r18:
+(record in `runs/r17_release.rst`), with its hand-off folder. The latest sign-off run is r20, the flow of commit
+d3d7244 on run r19's route (record in `runs/r20_closure.rst`). The sign-off command gives `SIGNOFF FAIL` for it,
+with no release. In r20:
 
-- hold passes in every mode and corner, shift mode included;
-- clock slew passes;
-- setup at the slow corner misses by 1.924 ns on 16 endpoints (r17: 0.746 ns);
-- antennas: 22 nets (r17: 13);
-- slew and capacitance: 95 and 3 pins at slow (r17: 46 and 2);
-- the mutant bar is missed;
-- the project's scan wiring check reads 6.16% against 5%.
+- every signal net is routed and has parasitics (r19: 15 open nets, from the clock ECO stage and the shift-mode
+  session; both are fixed, and each ECO stage now stops on a net without a wire);
+- the shift-mode crossings pass hold (r19: -0.280 ns): the shift session now reads the shift constraints alone, where
+  r19's read them on top of the functional ones and kept their hold false paths;
+- setup at slow misses by 0.356 ns on 3 endpoints, the first fair figure since r18 (-1.924 ns);
+- hold at fast misses by 0.035 ns on 2 endpoints, a scan input into a late chain head;
+- the shift-mode port skew of `core_clk` misses (2.361 ns at slow against 1.5 ns). Each alignment-buffer entry's
+  clock gate drives flops spread over up to 2.9 mm of channel B, which the routed repeater nets now show;
+- one TopMetal1 spacing fault (DRC `TM1.b`, and two markers in the routing check) where one net passes the VSS strap;
+- slew: 98 pins at slow; antennas: 14 nets; the mutant bar is missed (25 of 30 against 26).
 
-Run r19 (record in `runs/r19_closure.rst`) built the flow of commit 8858f88 from synthesis to the GDS and ran the
-sign-off command on it. The flow adds clock branch repeaters, moves hold cells onto their loads, buffers the output
-ports, and keeps the shift-mode session off near-critical functional nets. Its verdict is `SIGNOFF FAIL`, with no
-release and no netlist checks:
-
-- 15 nets have no or partial parasitics, the five named being clock repeater nets. The clock ECO stage left 7
-  repeater nets without a wire: it started its incremental route after making them. Every r19 timing figure therefore times those branches as ideal
-  wires, so its setup of -0.138 ns at slow (2 endpoints) is not a fair figure.
-- 15 signal nets are open, among them those clock nets and at least two nets of hold delay cells. The cause for
-  the hold cells' nets was not found.
-- Hold in shift mode misses by up to 0.280 ns on crossing paths that the shift session now leaves alone.
-- It improves on r18 in antennas (14 nets) and slew pins (63 at slow).
-
-Commit fafdb1b fixes the clock ECO's route order and makes the stage stop on an unrouted net. It has not run
-yet. The figures below are r18's, from the flow of commit 61a1b72.
-
-24 checks pass, among them DRC, LVS, the netlist-to-RTL comparison, power and IR drop. Every one of the project's netlist checks passes, with zero delay and with the final extraction's delays at the slow and the fast corner. These checks are scan with the RTL capture comparison, X after reset, and TAP and BIST on good memories and with faults in two macros. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
+Run r18 (commit 61a1b72, `runs/r18_closure.rst`) and run r19 (commit 8858f88, `runs/r19_closure.rst`) came
+before. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
 
 ## Targets and results
 
-Run r18 is the latest sign-off run (commit 61a1b72). Run r17 is release 1.1, for comparison. Figures are the
-sign-off command's unless the row says otherwise.
+Run r20 is the latest sign-off run (the flow of commit d3d7244 on run r19's route). Run r17 is release 1.1, for
+comparison. Figures are the sign-off command's unless the row says otherwise.
 
-| Target | Specification | r18 (latest run) | r17 (release 1.1) |
+| Target | Specification | r20 (latest run) | r17 (release 1.1) |
 |---|---|---|---|
 | Throughput, sustained 32K | at most 6 cycles per carrier | 1.000 | 1.000 |
 | BIST run, all 14 macros | at most 30,000 core cycles | 20,487 | 20,487 |
 | Read-path latency | at most 8 cycles | 8, held by the checker in the top in every bench run | 8 |
 | Size | about 30,000 cells | 27,401 at synthesis (24,616 without buffers and ties) | the same |
 | Outline | 7,405,000 to 7,410,000 um2 | 3596.64 x 2060.10 um, 7,409,438 um2 | the same |
-| Utilization of the free area | 52% | 52.98% placed (project's check) | the same |
+| Utilization of the free area | 52% | 52.98% placed (project's check, r19's placement) | the same |
 | Scan chains | 16, lengths within one flop | 16 of 313 to 314 flops, 1 lockup latch (project's check) | the same |
-| Scan wiring | under 5% of signal wirelength | 6.16% (project's check) | 5.67% |
-| Setup, slow corner | closes | -1.924 ns in func, capture and bist (16 endpoints, TNS -4.995 ns, into `result_i[0]`, whose clock arrives at 5.40 ns); shift passes | -0.746 ns (8 endpoints) |
-| Setup, typical and fast | closes | pass (+3.026 ns at typical) | pass |
-| Hold | closes | pass in every mode and corner | shift: -0.527 ns at slow, -0.456 ns at fast |
-| Recovery, removal, output hold | close | pass (recovery +2.526 ns at slow) | pass |
-| Clock slew at typical | at most 150 ps | pass | 152.4 ps on 2 of 5,420 pins |
-| Port registers' clock skew | within 500 ps of the mean | 314 ps at slow, pass | 313 ps at slow |
-| Slew and capacitance | Liberty's | 95 pins over slew and 3 over capacitance at slow (worst 4.73 ns, 652 fF) | 46 and 2; 15 SRAM BIST address pins at fast |
-| Port buffers | every digital port | 4 output ports (`scan_out[3]`, `[5]`, `[7]`, `[10]`) meet logic directly; every input port is buffered | 36 input ports drive logic directly |
-| Antennas | none | 22 nets | 13 nets |
-| DRC | clean | clean | clean |
-| LVS, routing | clean | clean, 0 router markers | clean |
-| Power, 32K traffic, typical | | 32.93 mW | 32.68 mW |
-| Power, parallel BIST, typical | | 48.61 mW | 48.46 mW |
-| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.63% (VSS) and 0.58% (VDD) on traffic; 0.40% and 0.49% on BIST | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
+| Scan wiring | under 5% of signal wirelength | 5.96% (project's check, on `5_4_eco`) | 5.67% |
+| Setup, slow corner | closes | -0.356 ns in func, capture and bist (3 endpoints, TNS -0.536 ns, into `result_i[1]`); shift passes | -0.746 ns (8 endpoints) |
+| Setup, typical and fast | closes | pass (+3.000 ns at typical) | pass |
+| Hold | closes | -0.035 ns at fast in every mode (2 endpoints, `scan_in[0]` into a chain head); pass at slow and typical | shift: -0.527 ns at slow, -0.456 ns at fast |
+| Recovery, removal, output hold | close | pass (recovery +1.915 ns at slow) | pass |
+| Clock slew at typical | at most 150 ps | 140.2 ps, pass | 152.4 ps on 2 of 5,420 pins |
+| Port registers' clock skew | the command's limit, 1.5 ns | func passes; shift, `core_clk`: 2.361 ns at slow, 1.860 ns at typical, 1.506 ns at fast | 313 ps at slow |
+| Slew and capacitance | Liberty's | 98 pins over slew at slow, 66 at typical, 29 at fast (worst 4.548 ns) | 46 and 2; 15 SRAM BIST address pins at fast |
+| Port buffers | every digital port | every input and output port is buffered | 36 input ports drive logic directly |
+| Antennas | none | 14 nets | 13 nets |
+| DRC | clean | 1 `TM1.b` marker | clean |
+| LVS, routing | clean | LVS clean; no open net; 2 TopMetal1 spacing markers at the DRC marker | clean |
+| Power, 32K traffic, typical | | 33.30 mW | 32.68 mW |
+| Power, parallel BIST, typical | | 48.83 mW | 48.46 mW |
+| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.64% (VSS) and 0.59% (VDD) on traffic; 0.41% and 0.49% on BIST | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
 | Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 25 of 30 (open), 20 of 20 |
 | Gate simulation, equivalence, crossings, structure | pass | pass | pass |
@@ -81,37 +69,37 @@ sign-off command's unless the row says otherwise.
 | Netlist checks, zero delay: scan shift with RTL capture comparison, X after reset, TAP and BIST | pass | pass | pass |
 | Netlist checks with slow and fast delays | pass | pass at both corners (X, scan, TAP, BIST on good memories and with faults in two macros) | pass at both corners |
 
-The clock figures of the project's own report (`make clock-report`, routed database, extracted parasitics) are in
-`runs/r18_closure.rst`.
-
 ## Open items
 
-- Setup (-1.924 ns at slow, 16 endpoints). `result_i[0]` is clocked at 5.40 ns at slow, against a core mean of
-  2.86 ns. Its leaf buffer sits at the end of a 2.4 mm branch net from channel A to channel B, and that buffer
-  takes 2.61 ns. Hold repair therefore put delay cells on the paths into it, and setup then misses:
-  - five of them come from the shift-mode session of ECO round 2;
-  - one, of 2.16 ns and driving a long wire, comes from round 2's own repair.
+Each is a row of `signoff/pending`, with its figure and cause.
 
-  r17's miss, on the read interleaver's single-strength gates, is gone: the ECO stage now buffers such gates. Commit
-  8858f88 keeps the shift-mode session off nets of near-critical functional paths and puts repeaters on the long
-  clock branches of the routed tree. Its run r19 read -0.138 ns, but with 15 clock repeater nets timed as ideal
-  wires. It also missed shift-mode hold by up to 0.280 ns (`runs/r19_closure.rst`). The long branch nets still
-  come from the clock stage, which balances them on estimates that routing exceeds 2.2 times on average.
-- Slew and capacitance (95 and 3 pins at slow). Hold delay cells drive long wires after legalizing moved them away
-  from their pins, and no later repair sees them. The worst pin is a scan input at 4.73 ns, and `hold27360` drives
-  652 fF.
-- Antennas (22 nets). They all come from round 2's reroute. An antenna pass after that route stopped with DRT-0352
+- Setup (-0.356 ns at slow, 3 endpoints). The path from `u_output_stage.product_i[9]` into `result_i[1]` runs
+  through about 10.5 ns of logic and wire buffers. Every clock net is routed in r20, so this is the first fair figure
+  since r18 (-1.924 ns). ECO round 1 put in 1,032 hold delay cells (r19: 537), because the alignment buffer's clocks
+  arrive late (next item).
+- Shift-mode port skew of `core_clk` (2.361 ns at slow against 1.5 ns). Each of the alignment buffer's 48 entries has
+  one clock gate in front of 35 flops, and the placement spreads those flops along channel B by bit position, over
+  up to 2.9 mm. Each gate's subtree therefore spans the channel. The fix, clock gates cloned by position or each
+  entry's flops kept together, is in the placement or the clock stage and reruns the whole layout.
+- Hold at fast (-0.035 ns, 2 endpoints): `scan_in[0]` into the chain head `u_read_path.pair_cell_held[96]`, whose
+  clock comes 0.33 ns after the port registers' reference. Round 2 repaired it to +0.1 ns, and its reroute took the
+  rest. A scripted hold ECO on the routed database is planned and not yet written.
+- One TopMetal1 spacing fault (`TM1.b`, and the routing check's two markers at the same place) where `net22193`
+  passes the VSS strap. Both ECO rounds' detailed routes ended at 0 markers. Why the router's check passed it is not
+  known.
+- Slew (98 pins at slow). The worst pins sit on nets of 4.5 to 5 mm of routed wire that one buffer drives across
+  the channels. Round 2 buffers the far loads where they stand, but the trunk to them stays one wire.
+- Antennas (14 nets). They all come from round 2's reroute. An antenna pass after that route stopped with DRT-0352
   (input route guides are congested), so it was taken out.
 - Mutants: 25 of 30 against 26. Each of the five survivors changes no port, as an equivalence run on the mutated
   module shows (`make mutant-equiv`; mutant 3 is proved for 32K only, the size that uses it).
-- Scan wiring: 6.16% of the routed signal wire against 5%, after three attempts (r17: 5.67%). The scan enable tree
-  is the largest part, at about twice the Steiner estimate of its sinks. The shift-mode hold cells on scan inputs
-  add to it in r18.
-- The stricter antenna deck was run by hand on r17's GDS only (12 minutes), not on r18's. It counts gates without
-  a diode below the metal that breaks the ratio. Over 220, it found:
-  - 9 gates on Metal3;
-  - 17 on Metal4;
-  - 37 on Metal5 and the top metals, the highest at 827.
+- Scan wiring: 5.96% of the routed signal wire against 5%, after three attempts (r17: 5.67%, r18: 6.16%).
+  The scan enable tree is the largest part, at about twice the Steiner estimate of its sinks.
+- The stricter antenna deck was run by hand on r17's GDS only (12 minutes), not on a later one. It counts gates
+  without a diode below the metal that breaks the ratio. Over 220, it found 9 gates on Metal3, 17 on Metal4 and 37
+  on Metal5 and the top metals, the highest at 827.
+- The shift session's delay cells: the resizer reports fewer cells than the database gains (r20: "14 hold buffers"
+  for 181 cells), so the stage lists the cells it finds added, not the message's count.
 
 ## RTL freeze
 
