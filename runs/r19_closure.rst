@@ -39,7 +39,9 @@ fail with no pending row:
 - **slack, hold in shift mode**: -0.210 ns at slow, -0.280 ns at typical and -0.264 ns at fast, from
   ``commit_request_reg/Q`` to ``_43640_/D`` (4 to 6 endpoints). The shift-mode session keeps its repair off the
   nets of functional paths with less than 0.5 ns of setup slack. These crossing paths were among them, and nothing
-  repaired them afterwards. r18 passed hold in every mode.
+  repaired them afterwards. r18 passed hold in every mode. Correction (run r20): the cause was not the kept nets. The session read
+  the shift constraints on top of the functional ones, whose hold false paths between the two clocks stayed in
+  force, so its repair never saw these paths (``runs/r20_closure.rst``).
 
 The rest, against the pending rows:
 
