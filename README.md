@@ -29,6 +29,9 @@ with no release. In r20:
   clock gate drives flops spread over up to 2.9 mm of channel B, which the routed repeater nets now show;
 - one TopMetal1 spacing fault (DRC `TM1.b`, and two markers in the routing check) where one net passes the VSS strap;
 - slew: 98 pins at slow; antennas: 14 nets; the mutant bar is missed (25 of 30 against 26).
+- 20 of the command's checks pass, LVS, the netlist-to-RTL comparison, power and IR drop among them. Every one of
+  the project's netlist checks passes with zero delay and with the final extraction's slow and fast delays; the
+  scan wiring check reads 5.96% against 5%.
 
 Run r18 (commit 61a1b72, `runs/r18_closure.rst`) and run r19 (commit 8858f88, `runs/r19_closure.rst`) came
 before. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
