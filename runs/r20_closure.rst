@@ -123,7 +123,9 @@ is gone.
 - **routing** (open): no open net (r19: 15). Two TopMetal1 spacing markers remain, between ``VSS`` and
   ``net22193`` at (776.14, 1250.00) and (776.14, 1250.59) um. ``net22193`` runs from ``wire22193`` to two buffers
   and three diodes of round 1, which routed it again. Both rounds' detailed routes ended at 0 markers, and why the
-  router's own check passed it was not found.
+  router's own check passed it was not found. In ``6_final.def`` the net's wire there has a short east-west
+  TopMetal1 jog from (777.60, 1250.00) to (779.12, 1250.00) um, against the layer's north-south direction, beside
+  the supply strap centred at x = 774.40 um.
 - **slack**:
 
   - hold at fast fails in every mode by 0.035 ns on 2 endpoints (TNS -0.052 ns): ``scan_in[0]`` through
