@@ -42,7 +42,6 @@ if {[string match *recreate $variant]} {
 }
 global_route -end_incremental -allow_congestion
 set noguide {}
-set shiftout 0
 dict for {n net} $nets {
   if {[llength [$net getGuides]] == 0} { lappend noguide $n }
 }

@@ -28,7 +28,7 @@ with no release. In r20:
 - the shift-mode port skew of `core_clk` misses (2.361 ns at slow against 1.5 ns). Each alignment-buffer entry's
   clock gate drives flops spread over up to 2.9 mm of channel B, which the routed repeater nets now show;
 - one TopMetal1 spacing fault (DRC `TM1.b`, and two markers in the routing check) where one net passes the VSS strap;
-- slew: 98 pins at slow; antennas: 14 nets; the mutant bar is missed (25 of 30 against 26).
+- slew: 98 pins at slow; antennas: 14 nets; the mutant bar is missed (25 of 30 against 26);
 - 20 of the command's checks pass, LVS, the netlist-to-RTL comparison, power and IR drop among them. Every one of
   the project's netlist checks passes with zero delay and with the final extraction's slow and fast delays; the
   scan wiring check reads 5.96% against 5%.
@@ -56,7 +56,7 @@ comparison. Figures are the sign-off command's unless the row says otherwise.
 | Hold | closes | -0.035 ns at fast in every mode (2 endpoints, `scan_in[0]` into a chain head); pass at slow and typical | shift: -0.527 ns at slow, -0.456 ns at fast |
 | Recovery, removal, output hold | close | pass (recovery +1.915 ns at slow) | pass |
 | Clock slew at typical | at most 150 ps | 140.2 ps, pass | 152.4 ps on 2 of 5,420 pins |
-| Port registers' clock skew | the command's limit, 1.5 ns | func passes; shift, `core_clk`: 2.361 ns at slow, 1.860 ns at typical, 1.506 ns at fast | 313 ps at slow |
+| Port registers' clock skew | within 500 ps of the mean (the command's limit for `core_clk` in shift mode: 1.5 ns) | func, capture and bist: 362 ps at slow, pass; shift, `core_clk`: 2.361 ns at slow, 1.860 ns at typical, 1.506 ns at fast, fail | 313 ps at slow |
 | Slew and capacitance | Liberty's | 98 pins over slew at slow, 66 at typical, 29 at fast (worst 4.548 ns) | 46 and 2; 15 SRAM BIST address pins at fast |
 | Port buffers | every digital port | every input and output port is buffered | 36 input ports drive logic directly |
 | Antennas | none | 14 nets | 13 nets |
