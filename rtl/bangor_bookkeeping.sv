@@ -23,8 +23,12 @@ module bangor_bookkeeping
   output logic             expect_symbol_start,
   output logic             expect_frame_start,
   output logic             cell_accept,
+  output logic [1:0]       fill_cells_left,
+  output logic             fill_bank_full,
+  output logic             next_bank_full,
   input  logic             cell_write,
   input  logic             cell_write_frame_start,
+  input  config_t          cell_write_config,
   input  logic             flag_error,
 
   // write path
@@ -72,6 +76,7 @@ module bangor_bookkeeping
   logic        fill_open;
   logic        fill_bank;
   logic [14:0] cell_position;
+  logic [14:0] cells_after;
   logic        symbol_empty;
   logic        symbol_done;
 
@@ -129,7 +134,7 @@ module bangor_bookkeeping
 
   assign setup_cell_count = cells_of_type(fill_type);
 
-  // Frame configuration, taken at the frame start
+  // Frame configuration, the copy that the frame's first cell took at the port
   bangor_clock_gate u_frame_config_gate (
     .clk         (clk),
     .enable      (cell_write_frame_start),
@@ -141,7 +146,7 @@ module bangor_bookkeeping
     if (!rst_n) begin
       frame_config <= '0;
     end else if (cell_write_frame_start) begin
-      frame_config <= core_config;
+      frame_config <= cell_write_config;
     end
   end
 
@@ -280,6 +285,12 @@ module bangor_bookkeeping
   assign expect_symbol_start = symbol_empty;
   assign expect_frame_start = symbol_empty && fill_index_zero;
   assign cell_accept = fill_open && !bank_full[fill_bank] && (fill_read_form || interleaved_valid);
+
+  // Cells after the current position, up to three, for the input's bank swap
+  assign cells_after = fill_last_position - cell_position;
+  assign fill_cells_left = cells_after > 15'd2 ? 2'd3 : cells_after[1:0];
+  assign fill_bank_full = bank_full[fill_bank];
+  assign next_bank_full = bank_full[!fill_bank];
 
   assign cell_write_bank = fill_bank;
   assign cell_write_index = fill_read_form ? cell_position : interleaved_index;

@@ -1,8 +1,9 @@
 // Core half of the ring crossings.
 // We answer the ring node's commit, position write and clear requests on four-phase level handshakes. The ring holds
 // each request's data stable while the request is up, so it is sampled in the one cycle the request is taken.
-// After our own reset a request is taken only once it has been seen low, because a request raised before the reset
-// belongs to the dropped crossing. A ring reset is seen through a reset capture and clears our acknowledges.
+// After our own reset a request is taken only once it has been seen low, because the ring drops every request when it
+// sees our reset, and raises a position write again once we are out of it. A ring reset is seen through a reset
+// capture and clears our acknowledges.
 
 module bangor_config_port
   import bangor_fb_pkg::*;
@@ -179,11 +180,14 @@ module bangor_config_port
   end
 
   // Position writes
+  // These registers drive the position SRAMs' enables, address and data through the port mux alone, so a reset
+  // clears them only at a clock edge. An asynchronous clear could change the pins inside the macro's setup and hold
+  // window and write a mixed address and data over a loaded word.
   logic position_allowed;
 
   assign position_allowed = ~(datapath_running | core_config_valid | bist_active);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_write_pilot <= 1'b0;
       position_write_tone <= 1'b0;
@@ -193,7 +197,7 @@ module bangor_config_port
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_address <= 10'd0;
       position_data <= 16'd0;

@@ -177,9 +177,13 @@ module bangor_fb
   logic        expect_symbol_start;
   logic        expect_frame_start;
   logic        cell_accept;
+  logic [1:0]  fill_cells_left;
+  logic        fill_bank_full;
+  logic        next_bank_full;
   logic        cell_write;
   logic        cell_write_frame_start;
   logic [19:0] cell_write_data;
+  config_t     cell_write_config;
 
   bangor_input_stage u_input_stage (
     .clk                    (core_clk),
@@ -192,12 +196,17 @@ module bangor_fb
     .cell_in_frame_start    (cell_in_frame_start),
     .input_open             (input_open),
     .bist_active            (bist_active),
+    .core_config            (core_config),
     .expect_symbol_start    (expect_symbol_start),
     .expect_frame_start     (expect_frame_start),
     .cell_accept            (cell_accept),
+    .fill_cells_left        (fill_cells_left),
+    .fill_bank_full         (fill_bank_full),
+    .next_bank_full         (next_bank_full),
     .cell_write             (cell_write),
     .cell_write_frame_start (cell_write_frame_start),
     .cell_write_data        (cell_write_data),
+    .cell_write_config      (cell_write_config),
     .flag_error             (flag_error)
   );
 
@@ -228,8 +237,12 @@ module bangor_fb
     .expect_symbol_start    (expect_symbol_start),
     .expect_frame_start     (expect_frame_start),
     .cell_accept            (cell_accept),
+    .fill_cells_left        (fill_cells_left),
+    .fill_bank_full         (fill_bank_full),
+    .next_bank_full         (next_bank_full),
     .cell_write             (cell_write),
     .cell_write_frame_start (cell_write_frame_start),
+    .cell_write_config      (cell_write_config),
     .flag_error             (flag_error),
     .cell_write_bank        (cell_write_bank),
     .cell_write_index       (cell_write_index),

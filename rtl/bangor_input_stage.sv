@@ -2,9 +2,12 @@
 // register and may fall a cycle late without losing a cell. The head cell is checked against the
 // position that the bookkeeping expects. Outside a frame we drop every cell until one carries the
 // frame flag, and a cell with wrong flags ends the frame and is judged again in the next cycle as
-// the first cell outside a frame.
+// the first cell outside a frame. A cell that carries the frame flag takes a copy of the core
+// configuration as it enters, and its frame is built with that copy.
 
-module bangor_input_stage (
+module bangor_input_stage
+  import bangor_fb_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -20,15 +23,22 @@ module bangor_input_stage (
   input  logic        input_open,
   input  logic        bist_active,
 
-  // expected position from the bookkeeping
+  // configuration at the port
+  input  config_t     core_config,
+
+  // expected position and bank state from the bookkeeping
   input  logic        expect_symbol_start,
   input  logic        expect_frame_start,
   input  logic        cell_accept,
+  input  logic [1:0]  fill_cells_left,
+  input  logic        fill_bank_full,
+  input  logic        next_bank_full,
 
   // cell taken into the symbol being filled
   output logic        cell_write,
   output logic        cell_write_frame_start,
   output logic [19:0] cell_write_data,
+  output config_t     cell_write_config,
   output logic        flag_error
 );
 
@@ -51,6 +61,11 @@ module bangor_input_stage (
   logic       in_frame;
   logic       head_mismatch;
   logic       head_discard;
+  logic [1:0] port_cells;
+  logic       symbol_taken;
+  logic       bank_blocked;
+  config_t    head_config;
+  config_t    tail_config;
 
   assign arriving = {cell_in_frame_start, cell_in_symbol_start, cell_in_q, cell_in_i};
 
@@ -65,6 +80,7 @@ module bangor_input_stage (
   assign cell_write = head_valid && !head_mismatch && !head_discard && cell_accept;
   assign cell_write_frame_start = cell_write && head.frame_start;
   assign cell_write_data = {head.q, head.i};
+  assign cell_write_config = head_config;
 
   assign pop = cell_write || (head_valid && head_discard);
 
@@ -82,13 +98,22 @@ module bangor_input_stage (
   assign push = cell_in_valid && cell_in_ready;
   assign entry_count_next = entry_count + 2'(push) - 2'(pop);
 
+  // Bank swap
+  // Ready is a register, so it is set from the cell the port will offer next. Once every cell of the
+  // symbol being filled has been taken (written or waiting here), that cell opens the next symbol,
+  // which goes to the other bank. It is taken only when its bank is free, so no cell waits here for
+  // a swap and a commit during the wait is kept for the next frame.
+  assign port_cells = entry_count + 2'(push);
+  assign symbol_taken = port_cells > fill_cells_left;
+  assign bank_blocked = symbol_taken ? next_bank_full : fill_bank_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= '0;
       cell_in_ready <= 1'b0;
     end else begin
       entry_count <= entry_count_next;
-      cell_in_ready <= allowed && entry_count_next != 2'd2;
+      cell_in_ready <= allowed && entry_count_next != 2'd2 && !bank_blocked;
     end
   end
 
@@ -104,6 +129,24 @@ module bangor_input_stage (
     end
     if (push && entry_count_next == 2'd2) begin
       tail <= arriving;
+    end
+  end
+
+  // Configuration of the frame each waiting cell starts
+  // A commit can reach the core between a first cell's transfer and its write, and must then wait for
+  // the next frame.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (entry_count == 2'd2) begin
+        if (tail.frame_start) head_config <= tail_config;
+      end else if (push && cell_in_frame_start) begin
+        head_config <= core_config;
+      end
+    end else if (push && entry_count == 2'd0 && cell_in_frame_start) begin
+      head_config <= core_config;
+    end
+    if (push && entry_count_next == 2'd2 && cell_in_frame_start) begin
+      tail_config <= core_config;
     end
   end
 

@@ -2,7 +2,8 @@
 // Every ring word passes through one register stage. A request to this node is answered in place, unless it needs
 // a crossing to the core that is still busy, in which case it is passed on unanswered for the master to send again.
 // Commits, position writes and status clears each cross on a four-phase level handshake, and we drop our request
-// half as soon as we see the core in reset, so a reset of either side leaves every handshake idle.
+// half as soon as we see the core in reset, so a reset of either side leaves every handshake idle. A position write
+// that the core had not acknowledged is raised again once the core is out of reset, because it was answered.
 
 module bangor_ring_node
   import bangor_fb_pkg::*;
@@ -115,12 +116,13 @@ module bangor_ring_node
   );
 
   // Crossing state
+  logic position_retry;
   logic commit_pending;
   logic position_busy;
   logic clear_busy;
 
   assign commit_pending = commit_request | commit_acknowledge_sync;
-  assign position_busy = position_request | position_acknowledge_sync;
+  assign position_busy = position_request | position_acknowledge_sync | position_retry;
   assign clear_busy = clear_request | clear_acknowledge_sync;
 
   // Request decode
@@ -226,13 +228,20 @@ module bangor_ring_node
   end
 
   // Position write handshake, ring half
+  // The core may have written the word before its reset took the acknowledge away, so sending it again can only
+  // repeat the same write. The held data below cannot change meanwhile, since the crossing counts as busy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_request <= 1'b0;
-    end else if (core_reset_seen) begin
-      position_request <= 1'b0;
+      position_retry <= 1'b0;
     end else if (position_request & position_acknowledge_sync) begin
       position_request <= 1'b0;
+    end else if (core_reset_seen) begin
+      position_request <= 1'b0;
+      position_retry <= position_retry | position_request;
+    end else if (position_retry) begin
+      position_request <= 1'b1;
+      position_retry <= 1'b0;
     end else if (pilot_data_write | tone_data_write) begin
       position_request <= 1'b1;
     end
