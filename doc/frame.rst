@@ -117,6 +117,9 @@ already excludes them, so nothing is subtracted there. C_P2 is the same in both 
 N_FC data carriers of a frame-closing symbol into C_FC active cells and unmodulated cells (clause 8.3). Both kinds
 arrive on the input as ordinary cells, so the block counts N_FC and never uses C_FC.
 
+``TONE_COUNT`` and ``P2_TONE_COUNT`` must leave every symbol more than M_max/2 cells, as the standard's counts do. The
+output is not specified otherwise.
+
 .. list-table:: C_DATA, normal symbol, no tone reservation ("-" where the pattern is not allowed)
    :header-rows: 1
 
@@ -480,8 +483,7 @@ The reserved-tone memory holds the table's indices i(n) unchanged, and the shift
 s(l) = (D_X (l mod D_Y) + e) mod (D_X D_Y), with e = K_ext in extended carrier mode and 0 in normal mode. The tones
 thus keep their place against the scattered pilots, which move the same way. In normal carrier mode s(0) = 0, so the
 memory holds the positions of symbol 0. In extended carrier mode s(0) is K_ext mod (D_X D_Y) (48 in 8K PP7, for
-example). A position outside 0 to K_max marks no carrier. The standard has 10, 18, 36, 72, 144 and 288 tones from
-1K to 32K in each set.
+example). The standard has 10, 18, 36, 72, 144 and 288 tones from 1K to 32K in each set.
 
 Frequency interleaver
 ---------------------
@@ -498,8 +500,8 @@ step i = 0, 1, 2, ...:
 * The candidate is H = (i mod 2) 2^(N_r - 1) + R. A candidate at or above the symbol's cell count is skipped, so the
   kept candidates, in order, are H(0), H(1), ... up to the cell count.
 
-Every step pair (toggle 0, then toggle 1) takes two steps of R'. H is a permutation of 0 to M_max - 1, and every cell
-count is above M_max/2, so the toggle 0 candidate is never skipped.
+Every step pair (toggle 0, then toggle 1) takes two steps of R'. H is a permutation of 0 to M_max - 1. Since the tone counts
+leave every symbol more than M_max/2 cells, the toggle 0 candidate is never skipped.
 
 .. list-table:: R' feedback (clause 8.5)
    :header-rows: 1

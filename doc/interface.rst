@@ -148,10 +148,11 @@ every symbol carries ``cell_in_symbol_start`` and the first cell of every frame 
 
 * during a core reset and until the first configuration commit after it;
 * while both banks are full or the next bank is still being read (the bank swap);
+* for up to four cycles after a flag error, while the next symbol is set up;
 * while BIST runs and after it, until the next core reset.
 
 After a core reset and the first commit, and after a flag error, the input discards cells (ready high) until a cell
-with ``cell_in_frame_start`` arrives, which starts a frame. A flag error is a cell whose flags disagree with the
+with ``cell_in_frame_start`` arrives, which starts a frame whatever its ``cell_in_symbol_start``. A flag error is a cell whose flags disagree with the
 expected position: ``cell_in_symbol_start`` on a cell that is not the first of a symbol or missing on one that is,
 or ``cell_in_frame_start`` on a cell that is not the first of a frame or missing on one that is. On a flag error the
 partly filled bank is emptied, ``STATUS.flag_error`` is set, and the erroneous cell is itself taken as the start of a
@@ -385,19 +386,22 @@ stays set. A core reset clears the sticky bits too.
 Configuration and commit. Writes to 0x10 to 0x19 go to shadow registers. A write to ``COMMIT`` copies the shadows into
 the committed configuration at once, so the shadows may be written again straight away, and hands the committed
 configuration to the core through a four-phase handshake. ``commit_pending`` is set from the commit until the core has
-taken it. In the core the configuration is taken by the next input frame start. A commit is refused (``commit_refused``
+latched it, a few ring cycles later, whether the datapath runs or not. The core applies it from the next frame, as
+Symbol timing gives. A commit is refused (``commit_refused``
 set, configuration unchanged) when it holds an FFT size of 6 or 7, extended carriers below 8K, a pilot pattern that the
 standard does not allow with the FFT size and carrier mode (no data-cell count for a normal symbol, or none for a
 frame-closing symbol while frame closing is enabled), or a frame length below N_P2 + 1,
 or when the datapath is running and the commit changes ``FFT_SIZE``, ``PILOT_PATTERN``, ``CARRIER_MODE``, ``TONE_ENABLE``, ``TONE_COUNT``,
 ``PILOT_COUNT`` or ``P2_TONE_COUNT``, all of which are tied to the position tables. Such a change needs a core reset,
-new tables and a commit. A commit while the datapath is stopped, after a core reset, starts it.
+new tables and a commit. A commit while the datapath is stopped, after a core reset, starts it. A refused commit
+starts nothing.
 
 Position tables. The continual-pilot memory (1024 words) holds the continual-pilot carrier indices k of normal
 symbols in increasing order in words 0 to ``PILOT_COUNT`` - 1, and the reserved-tone carrier indices of P2 and
 frame-closing symbols in increasing order in the next ``P2_TONE_COUNT`` words. The reserved-tone memory (512 words)
 holds the standard's reserved-tone indices of normal symbols, before their per-symbol shift, in increasing order, in words 0 to
-``TONE_COUNT`` - 1; :doc:`frame` gives how they move from symbol to symbol. Position writes are taken by the core only
+``TONE_COUNT`` - 1; :doc:`frame` gives how they move from symbol to symbol. A word outside 0 to K_max, in either
+memory, marks no carrier. Position writes are taken by the core only
 while the datapath is stopped, that is after a core reset and before the first commit. A write at any other time,
 during BIST or after it, is dropped and sets ``write_dropped``. The memories must be loaded again after BIST.
 
@@ -418,8 +422,8 @@ Resets of one domain alone
        The position memories keep their contents.
    * - ``ring_rst_n`` alone
      - The ring node returns its shadow registers, addresses and ``STATUS`` to their reset values and drops any word
-       that was in its register stage. A commit or position write that was crossing is cancelled on both sides: the core never applies a
-       commit that it had not finished taking by the cycle the reset was seen, and completes one it had taken. The
+       that was in its register stage. A commit, position write or ``CLEAR`` that was crossing is cancelled on both sides: the core never applies
+       one that it had not finished taking by the cycle the reset was seen, and completes one it had taken. The
        datapath keeps running on its current configuration.
    * - ``tap_trst_n`` alone
      - The TAP enters Test-Logic-Reset, the instruction returns to IDCODE, test mode clears and a running BIST is

@@ -64,8 +64,9 @@ the standard bit sequence. ``tap_tdo_en`` is high while the controller is in Shi
 **Reset.** ``tap_trst_n`` resets the TAP asynchronously, drives ``tap_tdo`` and ``tap_tdo_en`` low and is released
 through a two-stage synchronizer on ``tap_tck``. The TAP leaves reset on the second or third rising edge after the
 release, so the tester keeps ``tap_tms`` high for at least three rising edges before it leaves Test-Logic-Reset.
-Five rising edges with ``tap_tms`` high also reach Test-Logic-Reset. In Test-Logic-Reset IDCODE is the current
-instruction, test mode is clear and the BIST run request is clear, which aborts a running BIST. Neither reset touches
+Five rising edges with ``tap_tms`` high also reach Test-Logic-Reset. From the first rising edge of ``tap_tck`` in
+Test-Logic-Reset, IDCODE is the current instruction, test mode is clear and the BIST run request is clear, which aborts
+a running BIST. Neither reset touches
 the core or the ring.
 
 **Instruction register.** The instruction register is 4 bits long and captures 0b0001 in Capture-IR. Codes that are
@@ -166,6 +167,8 @@ it. Writing 0b00 changes nothing. A second start therefore needs an abort (0b10)
    * - 19:4
      - ``cycles``
      - core cycles of the last run from start to done, saturating at 65,535
+
+At the end of a run one capture may read ``busy`` and ``done`` both 0.
 
 Bits 19:1 of BIST_STATUS and all of BIST_RESULT read 0 from a start until the TAP has seen the synchronized done flag
 of that run. After that they hold the run's results until the next start or core reset, and may be read any number
