@@ -418,7 +418,8 @@ Resets of one domain alone
        to the reset configuration (not running), and BIST results and the stop after BIST are cleared. The ring keeps
        its shadow and committed registers. A commit that was crossing is dropped: ``commit_pending`` clears once the
        ring sees the core reset. Commits and position writes are passed on unanswered while ``STATUS.core_reset`` is
-       set. The datapath restarts on the next commit after the reset, and its input then waits for a frame start.
+       set. A position write that was crossing is sent to the core again once it is out of reset, so every answered
+       write reaches its memory. The datapath restarts on the next commit after the reset, and its input then waits for a frame start.
        The position memories keep their contents.
    * - ``ring_rst_n`` alone
      - The ring node returns its shadow registers, addresses and ``STATUS`` to their reset values and drops any word

@@ -167,7 +167,10 @@ Crossings. Every crossing between the ring and the core is a four-phase handshak
 reset state on both sides. The data registers of a crossing have no reset, so they stay stable while the other side
 samples them. The other domain's reset reaches each side through a capture flip-flop and an ordinary two-stage
 synchronizer and clears that side's half synchronously. Each crossing keeps a bound in the constraints
-(``set_max_delay -ignore_clock_latency`` of one destination period, with the hold check removed).
+(``set_max_delay -ignore_clock_latency`` of one destination period, with the hold check removed). The registers that
+drive an SRAM's enables, address or data through the port mux alone (the position writes) clear only on a clock edge,
+because a reset is asserted at any time and an asynchronous clear could move those pins inside the macro's setup and
+hold window.
 
 Clock trees. The ``core_clk`` port sits in the middle of the south edge, and its registers spread over the whole
 3.6 x 2.06 mm die, so the farthest lies about 1.8 mm east or west and 2 mm north of the root. No buffer can sit on a
