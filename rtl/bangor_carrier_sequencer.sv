@@ -94,7 +94,6 @@ module bangor_carrier_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pilot_enable <= 1'b0;
       symbol_begin <= 1'b0;
       read_symbol_start <= 1'b0;
       read_bank <= 1'b1;
@@ -102,11 +101,20 @@ module bangor_carrier_sequencer
       symbol_begin <= handover;
       read_symbol_start <= handover;
       if (handover) begin
-        pilot_enable <= 1'b1;
         read_bank <= !read_bank;
-      end else if (advance && class_last) begin
-        pilot_enable <= 1'b0;
       end
+    end
+  end
+
+  // pilot_enable masks the position walkers' read requests, which reach the position SRAMs' pins, so a reset
+  // clears it only at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_enable <= 1'b0;
+    end else if (handover) begin
+      pilot_enable <= 1'b1;
+    end else if (advance && class_last) begin
+      pilot_enable <= 1'b0;
     end
   end
 

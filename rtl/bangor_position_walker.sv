@@ -58,23 +58,34 @@ module bangor_position_walker #(
   assign committed = (COUNT_WIDTH + 1)'(occupancy) + (COUNT_WIDTH + 1)'(pending);
   assign issue = (remaining != '0) && (committed < (COUNT_WIDTH + 1)'(QUEUE_DEPTH));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request and address reach the position SRAM's pins through the port mux alone, so a reset clears them
+  // only at a clock edge. The enable that masks the request clears the same way.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_register <= 1'b0;
       read_address <= '0;
-      remaining <= '0;
-      pending <= '0;
-      returning <= '0;
     end else if (start) begin
       request_register <= 1'b0;
       read_address <= start_base - 1'b1;
-      remaining <= start_count;
-      pending <= '0;
-      returning <= '0;
     end else begin
       request_register <= issue;
       if (issue) begin
         read_address <= read_address + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      pending <= '0;
+      returning <= '0;
+    end else if (start) begin
+      remaining <= start_count;
+      pending <= '0;
+      returning <= '0;
+    end else begin
+      if (issue) begin
         remaining <= remaining - 1'b1;
       end
       if (issue && !arrive) begin
