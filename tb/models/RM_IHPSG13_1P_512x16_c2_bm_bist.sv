@@ -19,10 +19,12 @@ module RM_IHPSG13_1P_512x16_c2_bm_bist (
   input  logic [15:0] A_BIST_BM
 );
 
-  // A_DLY only trims the macro's internal timing, which the model does not have
+  // A_DLY only trims the macro's internal timing, which the model does not have.
+  // This macro type holds a position table alone, so its pins are checked against A_CLK.
   bangor_sram_model #(
-    .ADDRESS_WIDTH (9),
-    .DATA_WIDTH    (16)
+    .ADDRESS_WIDTH   (9),
+    .DATA_WIDTH      (16),
+    .CHECK_PIN_EDGES (1'b1)
   ) u_model (
     .A_CLK       (A_CLK),
     .A_MEN       (A_MEN),
