@@ -164,6 +164,7 @@ class Case:
     tone_words: list
     ring: list
     cells: list
+    words: list = dataclasses.field(default_factory=list)
 
 
 def make_config(fft, pp, extended, frame_length, frame_closing, tone_enable, tables, gain=1024):
@@ -244,6 +245,81 @@ def flag_error_case():
     return Case(name, "standard", [config], pilot_words, tone_words, setup(config, pilot_words, tone_words), cells)
 
 
+# Position writes around a core reset
+
+PILOT_MEMORY = 0
+TONE_MEMORY = 1
+
+
+@dataclasses.dataclass
+class SweptWord:
+    memory: int
+    address: int
+    value: int
+    decoy: int
+    symbol: int
+
+
+def decoy_carrier(value, lower, upper, classes):
+    """A data carrier next to value and strictly between its neighbours in the list."""
+    for step in (-1, 1, -2, 2, -3, 3):
+        k = value + step
+        if lower < k < upper and classes[k] == "data":
+            return k
+    raise ValueError(f"no decoy carrier next to {value}")
+
+
+def swept_words(memory, words, first, symbol, classes, order_first=None):
+    k_max = len(classes) - 1
+    swept = []
+    for offset, value in enumerate(words):
+        lower = words[offset - 1] if offset > 0 else -1
+        upper = words[offset + 1] if offset + 1 < len(words) else k_max + 1
+        swept.append(SweptWord(memory, first + offset, value, decoy_carrier(value, lower, upper, classes), symbol))
+    if order_first is not None:
+        swept.sort(key=lambda word: word.address != order_first)
+    return swept
+
+
+def position_reset_case(name, memory):
+    """1K PP2 in normal carrier mode, one frame of the N_P2 P2 symbols and one normal symbol.
+
+    Each swept word is written first with its decoy, a data carrier next to it, and then with its table value while
+    a core reset falls. A write that is answered and lost leaves the decoy, which the frame shows at both carriers.
+    The pilot case loads the standard tables with the last continual pilot moved one carrier up (834 to 835) and
+    sweeps every word of the continual-pilot memory that the frame uses, that word first. The tone case enables tone
+    reservation and sweeps the words of the reserved-tone memory.
+    """
+    fft, pp, extended = 0, 1, 0
+    pilot_count, pilot_words, tone_words = standard_tables(fft, pp, extended)
+    tone_enable = int(memory == TONE_MEMORY)
+    if memory == PILOT_MEMORY:
+        pilot_words = list(pilot_words)
+        pilot_words[pilot_count - 1] += 1
+    config, pilot_words, tone_words = make_config(fft, pp, extended, dvbt2.P2_SYMBOLS[fft] + 1, 0, tone_enable,
+                                                  (pilot_count, pilot_words, tone_words))
+    normal = model.descriptor(config, config.frame_length - 1)
+    first_p2 = model.descriptor(config, 0)
+    normal_classes = dvbt2.carrier_classes(fft, pp, extended, normal.kind, normal.index,
+                                           model.continual_list(normal, pilot_words),
+                                           model.tone_list(normal, pilot_words, tone_words))
+    p2_classes = dvbt2.carrier_classes(fft, pp, extended, first_p2.kind, first_p2.index, [],
+                                       model.tone_list(first_p2, pilot_words, tone_words))
+    if memory == PILOT_MEMORY:
+        words = swept_words(PILOT_MEMORY, pilot_words[:pilot_count], 0, normal.index, normal_classes, pilot_count - 1)
+        words += swept_words(PILOT_MEMORY, pilot_words[pilot_count:], pilot_count, first_p2.index, p2_classes)
+    else:
+        shift = dvbt2.tone_shift(fft, pp, extended, normal.index)
+        carriers = [word + shift for word in tone_words]
+        words = swept_words(TONE_MEMORY, carriers, 0, normal.index, normal_classes)
+        for word in words:
+            word.value -= shift
+            word.decoy -= shift
+    cells = CellSource(name).frame(config)
+    return Case(name, "standard", [config], pilot_words, tone_words, setup(config, pilot_words, tone_words), cells,
+                words)
+
+
 def commit_refused(fft, pp, extended, closing, frame_length):
     """Whether the block must refuse a commit of this configuration while it is stopped."""
     if fft >= len(dvbt2.P2_SYMBOLS) or (fft, bool(extended)) not in dvbt2.CELLS_NORMAL:
@@ -295,6 +371,8 @@ def all_cases():
         config_change_case(),
         flag_error_case(),
         frames_case("backpressure", 2, 1, 0, 1, 0, 1, frames=2),
+        position_reset_case("position_reset_pilot", PILOT_MEMORY),
+        position_reset_case("position_reset_tone", TONE_MEMORY),
     ]
 
 
@@ -322,6 +400,24 @@ def carrier_lines(carriers):
     return lines
 
 
+def swept_lines(case, symbols):
+    """memory << 92 | address << 80 | value << 64 | decoy << 48 | symbol << 40 | value bin << 20 | decoy bin."""
+    first_bins = [0]
+    for symbol in symbols:
+        first_bins.append(first_bins[-1] + len(symbol.bins))
+    lines = [f"{len(case.words):024x}"]
+    for word in case.words:
+        config = symbols[word.symbol].descriptor.config
+        shift = 0
+        if word.memory == TONE_MEMORY:
+            shift = dvbt2.tone_shift(config.fft_size, config.pilot_pattern, config.extended, word.symbol)
+        value_bin = first_bins[word.symbol] + model.carrier_bin(config, word.value + shift)
+        decoy_bin = first_bins[word.symbol] + model.carrier_bin(config, word.decoy + shift)
+        lines.append(f"{word.memory:x}{word.address:03x}{word.value:04x}{word.decoy:04x}{word.symbol:02x}"
+                     f"{value_bin:05x}{decoy_bin:05x}")
+    return lines
+
+
 def write_file(path, lines):
     with open(path, "w") as handle:
         handle.write(HEADER)
@@ -342,6 +438,8 @@ def write_case(case, folder):
     write_file(os.path.join(path, "ring.hex"), ring_lines(case.ring))
     write_file(os.path.join(path, "cells.hex"), cell_lines(case.cells))
     write_file(os.path.join(path, "carriers.hex"), carrier_lines(carriers))
+    if case.words:
+        write_file(os.path.join(path, "words.hex"), swept_lines(case, symbols))
     return len(symbols), len(carriers)
 
 

@@ -1749,6 +1749,233 @@ module bangor_fb_tb;
     wait_status(STATUS_FLAG_ERROR, 16'h0000, 20, "flag_error cleared");
   endtask
 
+  // Position writes around a core reset
+  // A position write that the ring answers must reach its memory wherever a core reset falls around the answer. One
+  // passed on unanswered is sent again, and the memories keep their words through the reset.
+  localparam int SWEPT_DEPTH = 64;
+  localparam int SWEEP_POINTS = 63;
+  localparam real SWEEP_FIRST_NS = -160.0;
+  localparam real SWEEP_STEP_NS = 4.5;
+  localparam int FRAME_WATCH_DEPTH = 32768;
+
+  logic [95:0] swept_memory [0:SWEPT_DEPTH-1];
+  bit          frame_watch = 1'b0;
+  int          frame_watch_index = 0;
+  logic [34:0] frame_seen [0:FRAME_WATCH_DEPTH-1];
+
+  always @(posedge core_clk) begin
+    if (frame_watch && carrier_out_valid && carrier_out_ready) begin
+      if (frame_watch_index < FRAME_WATCH_DEPTH) begin
+        frame_seen[frame_watch_index] = {carrier_out_frame_start, carrier_out_symbol_start, carrier_out_reserved,
+                                         carrier_out_q, carrier_out_i};
+      end
+      frame_watch_index++;
+    end
+  end
+
+  // core_rst_n low for three core cycles from now, wherever now falls against the clock
+  task automatic core_reset_three_cycles();
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    #(3.0 * core_period_ns);
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
+    core_in_reset = 1'b0;
+  endtask
+
+  // The ring actions of the loaded case, either its table loads or the rest
+  task automatic send_case_actions(input bit tables);
+    logic [35:0] action;
+    logic [31:0] answer;
+    int attempts;
+    bit table_word;
+    for (int index = 0; index < ring_count; index++) begin
+      action = ring_memory[1 + index];
+      table_word = action[23:16] >= REGISTER_PILOT_ADDRESS && action[23:16] <= REGISTER_TONE_DATA;
+      if (!action[32] && table_word == tables) begin
+        ring_send(action[31:0], answer, attempts);
+        if (action[31] && action[23:16] >= 8'h10 && action[23:16] <= 8'h19) case_shadow[action[23:16]] = action[15:0];
+      end
+    end
+  endtask
+
+  // Core resets between two core clock edges while the tables load
+  // Each write is followed by a fall of core_rst_n at one of four phases of the core clock, 0 to 5 cycles after the
+  // ring edge that answers it, so that some falls meet the write at the macro pins, which the macro models check.
+  task automatic position_load_resets();
+    logic [31:0] answer;
+    int attempts;
+    realtime answer_edge;
+    logic [7:0] data_register;
+    int falls;
+    core_reset_pulse(20);
+    wait_status(STATUS_RUNNING | STATUS_CORE_RESET, 16'h0000, 50, "core reset before the table loads");
+    ring_write(REGISTER_PILOT_ADDRESS, 16'h0000);
+    ring_write(REGISTER_TONE_ADDRESS, 16'h0000);
+    falls = 0;
+    for (int memory = 0; memory < 2; memory++) begin
+      data_register = memory == 0 ? REGISTER_PILOT_DATA : REGISTER_TONE_DATA;
+      for (int cycle = 0; cycle < 6; cycle++) begin
+        for (int phase = 1; phase < 8; phase += 2) begin
+          @(negedge ring_clk);
+          answer_edge = $realtime + RING_PERIOD_NS / 2.0;
+          fork
+            begin
+              ring_send(ring_word(1'b1, data_register, 16'(100 + falls)), answer, attempts);
+              if (attempts != 1) begin
+                report_error($sformatf("table load with core resets: write %0d passed on %0d times", falls, attempts - 1));
+              end
+            end
+            begin
+              #(answer_edge - $realtime);
+              @(posedge core_clk);
+              repeat (cycle) @(posedge core_clk);
+              #(core_period_ns * real'(phase) / 8.0);
+              core_reset_three_cycles();
+            end
+          join
+          wait_status(STATUS_CORE_RESET | STATUS_BUSY, 16'h0000, 50, "table load with core resets: core out of reset");
+          falls++;
+        end
+      end
+    end
+    $display("[%0.3f ns] %0d core resets between clock edges after position writes", $realtime, falls);
+  endtask
+
+  // One position write with core_rst_n falling offset_ns from the ring edge that answers a first attempt
+  task automatic swept_position_write(input logic [7:0] data_register, input logic [15:0] value, input real offset_ns,
+                                      output int attempts);
+    logic [31:0] answer;
+    realtime answer_edge;
+    int tries;
+
+    // The word goes out five ring cycles on, so that the earliest fall still lies ahead
+    @(negedge ring_clk);
+    answer_edge = $realtime + 5.5 * RING_PERIOD_NS;
+    fork
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring_send(ring_word(1'b1, data_register, value), answer, tries);
+      end
+      begin
+        #(answer_edge + offset_ns - $realtime);
+        core_reset_three_cycles();
+      end
+    join
+    attempts = tries;
+  endtask
+
+  // A word holds its value when its carrier is a pilot or reserved tone as expected and its decoy's carrier is not.
+  // The classes are read from the bins alone, because a word lost elsewhere in the round moves the data cells.
+  function automatic bit swept_word_held(int value_bin, int decoy_bin);
+    logic [34:0] expected;
+    logic [34:0] seen;
+    logic [34:0] decoy;
+    expected = case_bin(value_bin);
+    seen = frame_seen[value_bin];
+    decoy = frame_seen[decoy_bin];
+    if (expected[32]) return seen[32] && !decoy[32];
+    if (seen !== expected) return 1'b0;
+    return !(decoy[31:16] == 16'h0000 && (decoy[15:0] == expected[15:0] || decoy[15:0] == -expected[15:0]));
+  endfunction
+
+  // Each point writes a word's decoy, a data carrier next to its carrier, then the word itself with core_rst_n
+  // falling at the point's offset from the answer. The points go to the case's words in turn, and one frame after
+  // each round of words shows whether every word holds its value.
+  task automatic position_write_sweep(input string name, input bit tone);
+    logic [7:0] address_register;
+    logic [7:0] data_register;
+    logic [95:0] word;
+    string memory_name;
+    int words;
+    int attempts [SWEEP_POINTS];
+    int point;
+    int round_first;
+    int first_answers;
+    int lost;
+    int value_bin;
+    int decoy_bin;
+    int symbol;
+    longint start;
+    address_register = tone ? REGISTER_TONE_ADDRESS : REGISTER_PILOT_ADDRESS;
+    data_register = tone ? REGISTER_TONE_DATA : REGISTER_PILOT_DATA;
+    memory_name = tone ? "reserved-tone" : "continual-pilot";
+    swept_memory[0] = '1;
+    $readmemh({case_root, "/", name, "/words.hex"}, swept_memory);
+    if (swept_memory[0] == '1 || swept_memory[0] == 0 || int'(swept_memory[0]) >= SWEPT_DEPTH) begin
+      report_error($sformatf("case %s: words.hex is missing, empty or too long", name));
+      return;
+    end
+    words = int'(swept_memory[0]);
+    load_case(name);
+    core_reset_pulse(20);
+    wait_status(STATUS_RUNNING | STATUS_CORE_RESET, 16'h0000, 50,
+                $sformatf("%s: core reset before the tables", name));
+    send_case_actions(1'b1);
+    point = 0;
+    first_answers = 0;
+    lost = 0;
+    while (point < SWEEP_POINTS) begin
+      round_first = point;
+      for (int index = 0; index < words && point < SWEEP_POINTS; index++) begin
+        word = swept_memory[1 + index];
+        ring_write(address_register, 16'(word[91:80]));
+        ring_write(data_register, word[63:48]);
+        wait_status(STATUS_BUSY, 16'h0000, 20, $sformatf("%s: decoy written", name));
+        ring_write(address_register, 16'(word[91:80]));
+        swept_position_write(data_register, word[79:64], SWEEP_FIRST_NS + SWEEP_STEP_NS * point, attempts[point]);
+        wait_status(STATUS_CORE_RESET | STATUS_BUSY, 16'h0000, 50, $sformatf("%s: core out of reset", name));
+        if (attempts[point] == 1) first_answers++;
+        point++;
+      end
+
+      // Configuration, commit and one frame, whose first cell follows the cells without frame start
+      if (junk_pending != 3) report_error($sformatf("%s: a cell was taken before the commit", name));
+      send_case_actions(1'b0);
+      wait_status(STATUS_RUNNING, STATUS_RUNNING, 50, $sformatf("%s: running after the commit", name));
+      start = core_cycle;
+      while (junk_pending > 0 && core_cycle - start < 1000) @(posedge core_clk);
+      frame_watch_index = 0;
+      frame_watch = 1'b1;
+      case_begin(name, 1, 1'b0);
+      case_end();
+      frame_watch = 1'b0;
+      if (frame_watch_index != carrier_count) begin
+        report_error($sformatf("%s: %0d bins seen in the frame, expected %0d", name, frame_watch_index, carrier_count));
+      end
+      for (int done = round_first; done < point; done++) begin
+        word = swept_memory[1 + done - round_first];
+        value_bin = int'(word[39:20]);
+        decoy_bin = int'(word[19:0]);
+        symbol = int'(word[47:40]);
+        if (!swept_word_held(value_bin, decoy_bin)) begin
+          lost++;
+          report_error({$sformatf("%s: word %0d written %0d, answered after %0d attempts with core_rst_n falling ",
+                                  name, word[91:80], word[79:64], attempts[done]),
+                        $sformatf("%0.1f ns from the answer edge, is not in the %s memory: ",
+                                  SWEEP_FIRST_NS + SWEEP_STEP_NS * done, memory_name),
+                        $sformatf("symbol %0d, FFT bin %0d seen %h expected %h, FFT bin %0d of the decoy %0d seen %h",
+                                  symbol, value_bin - symbol_bin(symbol), frame_seen[value_bin], case_bin(value_bin),
+                                  decoy_bin - symbol_bin(symbol), word[63:48], frame_seen[decoy_bin])});
+        end
+      end
+      if (point < SWEEP_POINTS) begin
+        core_reset_pulse(20);
+        wait_status(STATUS_RUNNING | STATUS_CORE_RESET, 16'h0000, 50,
+                    $sformatf("%s: core reset before the next round", name));
+      end
+    end
+    $display("[%0.3f ns] %s: %0d points from %0.1f to %0.1f ns, %0d answered at the first attempt, %0d writes lost",
+             $realtime, name, SWEEP_POINTS, SWEEP_FIRST_NS, SWEEP_FIRST_NS + SWEEP_STEP_NS * (SWEEP_POINTS - 1),
+             first_answers, lost);
+  endtask
+
+  task automatic test_position_resets();
+    position_load_resets();
+    position_write_sweep("position_reset_pilot", 1'b0);
+    position_write_sweep("position_reset_tone", 1'b1);
+  endtask
+
   // Watchdog
   initial begin
     longint limit_us;
@@ -1842,6 +2069,7 @@ module bangor_fb_tb;
     if (test_name == "resets") begin
       run_known = 1'b1;
       test_resets();
+      test_position_resets();
       runs_finished++;
     end
   end
