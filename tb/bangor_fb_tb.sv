@@ -1970,10 +1970,41 @@ module bangor_fb_tb;
              first_answers, lost);
   endtask
 
+  // Core resets between clock edges while the position walkers read
+  // The frame of the tone case restarts after each reset, and core_rst_n falls 20 to 71 cycles after the output has
+  // reached 60 bins before the second symbol, at a phase that moves by three eighths of a cycle from fall to fall.
+  // The walkers read both lists in bursts at each symbol start, and the position macro models check their pins.
+  task automatic position_read_resets();
+    int falls;
+    load_case("position_reset_tone");
+    core_reset_pulse(20);
+    wait_status(STATUS_RUNNING | STATUS_CORE_RESET, 16'h0000, 50, "core reset before the resets during reads");
+    send_case_actions(1'b1);
+    falls = 0;
+    for (int cycle = 20; cycle < 72; cycle++) begin
+      send_case_actions(1'b0);
+      wait_status(STATUS_RUNNING, STATUS_RUNNING, 50, "running before a reset during reads");
+      while (junk_pending > 0) @(posedge core_clk);
+      case_begin("position_reset_tone", 1, 1'b0);
+      wait_bins(symbol_bin(1) - 60, 100000);
+      repeat (cycle) @(posedge core_clk);
+      #(core_period_ns * (real'((falls * 3) % 8) + 0.5) / 8.0);
+      output_enable = 1'b0;
+      input_index = 0;
+      input_total = 0;
+      junk_pending = 3;
+      core_reset_three_cycles();
+      wait_status(STATUS_RUNNING | STATUS_CORE_RESET, 16'h0000, 50, "core out of reset after a reset during reads");
+      falls++;
+    end
+    $display("[%0.3f ns] %0d core resets between clock edges while the walkers read", $realtime, falls);
+  endtask
+
   task automatic test_position_resets();
     position_load_resets();
     position_write_sweep("position_reset_pilot", 1'b0);
     position_write_sweep("position_reset_tone", 1'b1);
+    position_read_resets();
   endtask
 
   // Watchdog
