@@ -12,6 +12,9 @@ SRAM_MODELS = [Path("tb/models/bangor_sram_model.sv"), *sorted(Path("tb/models")
 BENCH_INCLUDES = Path("tests/common")
 FLOP = re.compile(r"^(\s*)(sg13g2_s?df\w+)(\s)", re.MULTILINE)
 CLOCK_TO_Q_NS = 0.1
+# The position macro models flag a pin that moves between clock edges. A gate netlist moves them a clock tree's
+# latency, a clock-to-output and the port mux after the macro's edge, up to about 4 ns with the final delays.
+PIN_SETTLE_NS = 5.0
 MACRO = re.compile(r"^(\s*)(RM_IHPSG13_\w+)(\s)", re.MULTILINE)
 ANNOTATED_NAMES = {}
 INSTANCE = re.compile(r"^(\s*)((?:sg13g2|RM_IHPSG13)_\w+\s+)(\\?)(\S+)(\s+\()", re.MULTILINE)
@@ -128,7 +131,8 @@ def simulate(bench, top, files, work, plusargs, timeout, defines=()):
     run_log = work / f"{top}.log"
     start = time.monotonic()
     try:
-        result = subprocess.run(["vvp", "-n", str(image), *plusargs], capture_output=True, text=True, timeout=timeout)
+        result = subprocess.run(["vvp", "-n", str(image), *plusargs, f"+pin_settle_ns={PIN_SETTLE_NS}"],
+                                capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         fail(f"simulation ran past {timeout} s")
     run_log.write_text(result.stdout + result.stderr)

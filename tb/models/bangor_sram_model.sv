@@ -151,52 +151,41 @@ module bangor_sram_model #(
   end
 
   // Functional pins move only at the rising edge of A_CLK
-  // The position macros keep their words through a core reset, which may come at any time, so no reset may move a
-  // pin between edges while the macro could sample it. A_MEN is timed at every edge. The other pins follow the
-  // kit's Liberty, which times A_WEN and A_REN only when A_MEN is high, A_ADDR only for an access and A_DIN and A_BM
-  // only for a write, so each is checked while that condition holds at the change or held at the last edge (the
-  // hold side). Checks start at the fourth edge, once the bench reset has reached every flop, and pause while
-  // A_BIST_EN selects the BIST port, whose pins the macro then uses instead. The symbol macros leave the check off,
-  // because a core reset empties both banks.
+  // The position macros keep their words through a core reset, which may come at any time, so no reset may move an
+  // enable, address or data pin between edges. Checks start at the fourth edge, once the bench reset has reached
+  // every flop, and pause while A_BIST_EN selects the BIST port. The symbol macros leave the check off, because a
+  // core reset empties both banks. Gate netlists move the pins a clock-to-output and a mux after the edge, so their
+  // runs give +pin_settle_ns; the RTL bench allows no time at all.
   if (CHECK_PIN_EDGES) begin : g_pin_edges
     realtime rise_time = 0.0;
+    realtime settle_ns = 0.0;
     int unsigned rises = 0;
-    logic enable_at_edge = 1'b0;
-    logic access_at_edge = 1'b0;
-    logic write_at_edge = 1'b0;
+
+    initial void'($value$plusargs("pin_settle_ns=%f", settle_ns));
 
     always @(posedge A_CLK) begin
       rise_time = $realtime;
-      enable_at_edge = A_MEN;
-      access_at_edge = A_MEN && (A_WEN || A_REN);
-      write_at_edge = A_MEN && A_WEN;
       if (rises < 4) rises++;
     end
 
     function automatic bit between_edges();
-      return rises >= 4 && A_BIST_EN !== 1'b1 && $realtime != rise_time;
+      return rises >= 4 && A_BIST_EN !== 1'b1 && $realtime - rise_time > settle_ns;
     endfunction
 
-    always @(A_MEN) begin
+    always @(A_MEN or A_WEN or A_REN) begin
       assert (!between_edges())
-      else $error("%m: A_MEN changed to %b %0.3f ns after the rising edge of A_CLK", A_MEN, $realtime - rise_time);
-    end
-
-    always @(A_WEN or A_REN) begin
-      assert (!(between_edges() && (A_MEN || enable_at_edge)))
-      else $error("%m: A_WEN %b A_REN %b changed %0.3f ns after the rising edge of A_CLK, A_MEN %b now and %b at the edge",
-                  A_WEN, A_REN, $realtime - rise_time, A_MEN, enable_at_edge);
-    end
-
-    always @(A_ADDR) begin
-      assert (!(between_edges() && ((A_MEN && (A_WEN || A_REN)) || access_at_edge)))
-      else $error("%m: A_ADDR changed to %h %0.3f ns after the rising edge of A_CLK, in an access", A_ADDR,
+      else $error("%m: A_MEN %b A_WEN %b A_REN %b changed %0.3f ns after the rising edge of A_CLK", A_MEN, A_WEN, A_REN,
                   $realtime - rise_time);
     end
 
+    always @(A_ADDR) begin
+      assert (!between_edges())
+      else $error("%m: A_ADDR changed to %h %0.3f ns after the rising edge of A_CLK", A_ADDR, $realtime - rise_time);
+    end
+
     always @(A_DIN or A_BM) begin
-      assert (!(between_edges() && ((A_MEN && A_WEN) || write_at_edge)))
-      else $error("%m: A_DIN %h A_BM %h changed %0.3f ns after the rising edge of A_CLK, in a write", A_DIN, A_BM,
+      assert (!between_edges())
+      else $error("%m: A_DIN %h A_BM %h changed %0.3f ns after the rising edge of A_CLK", A_DIN, A_BM,
                   $realtime - rise_time);
     end
   end
