@@ -136,10 +136,11 @@ def build_symbol(desc, cells, pilot_words, tone_words, frame_start):
 
 # Input stage and frame position
 
-def run(configs, pilot_words, tone_words, cells):
+def run(configs, pilot_words, tone_words, cells, flag_errors=None):
     """Symbols built from a cell stream of (i, q, symbol_start, frame_start).
 
     configs[n] is the configuration taken by the n-th frame start that the input accepts (the last one repeats).
+    Each flag error is appended to flag_errors, if given, as (cell index, whether a partly filled symbol was dropped).
     """
     symbols = []
     frames = 0
@@ -148,11 +149,13 @@ def run(configs, pilot_words, tone_words, cells):
     desc = None
     index = 0
     pending = []
-    for i, q, symbol_flag, frame_flag in cells:
+    for position, (i, q, symbol_flag, frame_flag) in enumerate(cells):
         # Flag error drops the partial symbol
         if in_frame:
             first_of_symbol = not pending
             if bool(symbol_flag) != first_of_symbol or bool(frame_flag) != (first_of_symbol and index == 0):
+                if flag_errors is not None:
+                    flag_errors.append((position, bool(pending)))
                 in_frame = False
                 pending = []
         # Discard up to a frame start

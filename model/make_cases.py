@@ -244,6 +244,28 @@ def flag_error_case():
     return Case(name, "standard", [config], pilot_words, tone_words, setup(config, pilot_words, tone_words), cells)
 
 
+def commit_after_frame_start_case(name, frame_closing, first_length, change):
+    """1K PP1: a commit sent once the first cell of frame 1 has been taken, which frame 2 alone must follow.
+
+    Frame 0 fills both banks at full rate, so the first cell of frame 1 meets the bank swap. The ring script waits
+    for that cell's transfer at the west port, writes one shadow register and commits. The commit reaches the core
+    after the first cell of frame 1 arrived, so frames 0 and 1 are built as first committed and frame 2 under the
+    change.
+    """
+    fft, pp, extended = 0, 0, 0
+    tables = derived_tables(fft, pp, extended, 0)
+    first, pilot_words, tone_words = make_config(fft, pp, extended, first_length, frame_closing, 0, tables)
+    second = dataclasses.replace(first, **change)
+    source_cells = CellSource(name)
+    cells = source_cells.frame(first) + source_cells.frame(first) + source_cells.frame(second)
+    frame_cells = sum(model.descriptor(first, index).cell_count for index in range(first.frame_length))
+    address, value = {"gain": (GAIN, second.gain), "frame_length": (FRAME_LENGTH, second.frame_length)}[
+        next(iter(change))]
+    ring = setup(first, pilot_words, tone_words)
+    ring += [wait_cells(frame_cells + 1), send(address, value), send(COMMIT, 1)]
+    return Case(name, "derived", [first, first, second], pilot_words, tone_words, ring, cells)
+
+
 def commit_refused(fft, pp, extended, closing, frame_length):
     """Whether the block must refuse a commit of this configuration while it is stopped."""
     if fft >= len(dvbt2.P2_SYMBOLS) or (fft, bool(extended)) not in dvbt2.CELLS_NORMAL:
@@ -295,6 +317,9 @@ def all_cases():
         config_change_case(),
         flag_error_case(),
         frames_case("backpressure", 2, 1, 0, 1, 0, 1, frames=2),
+        frames_case("bank_swap", 0, 0, 0, 1, 0, 0),
+        commit_after_frame_start_case("commit_gain", 0, 17, {"gain": 3000}),
+        commit_after_frame_start_case("commit_length", 1, 18, {"frame_length": 19}),
     ]
 
 
@@ -307,10 +332,13 @@ def ring_lines(actions):
     return lines
 
 
-def cell_lines(cells):
+def cell_lines(cells, flag_errors):
+    """Bit 22 marks a cell that the input must judge a flag error, bit 23 one that drops a partly filled symbol."""
+    marks = {position: 1 << 22 | dropped << 23 for position, dropped in flag_errors}
     lines = [f"{len(cells):08x}"]
-    for i, q, symbol_start, frame_start in cells:
-        lines.append(f"{frame_start << 21 | symbol_start << 20 | (q & 0x3FF) << 10 | (i & 0x3FF):06x}")
+    for position, (i, q, symbol_start, frame_start) in enumerate(cells):
+        word = marks.get(position, 0) | frame_start << 21 | symbol_start << 20 | (q & 0x3FF) << 10 | (i & 0x3FF)
+        lines.append(f"{word:06x}")
     return lines
 
 
@@ -330,7 +358,8 @@ def write_file(path, lines):
 
 
 def write_case(case, folder):
-    symbols = model.run(case.configs, case.pilot_words, case.tone_words, case.cells)
+    flag_errors = []
+    symbols = model.run(case.configs, case.pilot_words, case.tone_words, case.cells, flag_errors)
     for symbol in symbols:
         desc = symbol.descriptor
         if symbol.data_carriers != desc.cell_count:
@@ -340,7 +369,7 @@ def write_case(case, folder):
     path = os.path.join(folder, case.name)
     os.makedirs(path, exist_ok=True)
     write_file(os.path.join(path, "ring.hex"), ring_lines(case.ring))
-    write_file(os.path.join(path, "cells.hex"), cell_lines(case.cells))
+    write_file(os.path.join(path, "cells.hex"), cell_lines(case.cells, flag_errors))
     write_file(os.path.join(path, "carriers.hex"), carrier_lines(carriers))
     return len(symbols), len(carriers)
 

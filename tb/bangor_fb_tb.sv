@@ -305,7 +305,6 @@ module bangor_fb_tb;
   int     ready_percent = 100;
   bit     output_stall = 1'b0;
   bit     check_ready_fall = 1'b0;
-  bit     check_first_symbol = 1'b0;
   bit     check_interval = 1'b0;
   bit     check_latency = 1'b0;
   bit     expect_stopped = 1'b0;
@@ -315,6 +314,7 @@ module bangor_fb_tb;
   int     ready_errors = 0;
   int     ready_low_cycles = 0;
   longint ready_low_cell = 0;
+  longint ready_low_position = 0;
   longint input_symbol_first_cell = 0;
   int     input_symbol = 0;
   int     output_symbol = 0;
@@ -367,11 +367,69 @@ module bangor_fb_tb;
     else carrier_out_ready = int'(next_random() % 100) < ready_percent;
   end
 
+  // West port rules
+  // A bank is free for symbol s+2 once symbol s has been read. The bench sees a read only at the east port, so it
+  // judges it by two bins of symbol s: its last bin with a nonzero Q, which is a data carrier because pilots, nulls
+  // and reserved tones have Q = 0, and its last bin. The read of a data carrier cannot come before the carrier
+  // counter issues it, and no more than the counter and the eight registers behind it up to the east output register
+  // hold bins that are issued and not yet taken, so that bin is unread while more than BINS_IN_FLIGHT - 1 bins lie
+  // between it and the east port. Once a bin has been held at the port with carrier_out_ready low, the alignment
+  // buffer may hold up to the plan's largest depth on top. Once the last bin of symbol s has been taken the bank is
+  // free, so cell_in_ready may be low for the first cell of symbol s+2 only until then.
+  localparam longint BINS_IN_FLIGHT = 9;
+  localparam longint ALIGN_DEPTH_LIMIT = 48;
+
+  // After a flag error the next symbol is set up for up to four cycles, which may start two cycles after the
+  // erroneous cell was taken, because it is judged at the head of the two-entry skid buffer
+  localparam int FLAG_SETUP_CYCLES = 4;
+  localparam int FLAG_SETUP_WINDOW = FLAG_SETUP_CYCLES + 2;
+
+  bit     input_discarding = 1'b0;
+  bit     output_backed_up = 1'b0;
+  int     rule_symbol = -1;
+  longint rule_data_bin = -1;
+  longint rule_last_bin = -1;
+  int     flag_setup_window = 0;
+  int     flag_setup_cycles = 0;
+  int     early_errors = 0;
+  int     input_frames = 0;
+  longint input_frame_cycle [0:63];
+  bit     gain_rule_check = 1'b0;
+
+  function automatic bit cell_flag_error(longint index);
+    if (cell_count == 0) return 1'b0;
+    return cell_memory[1 + int'(index % cell_count)][22];
+  endfunction
+
+  function automatic bit cell_drops_symbol(longint index);
+    if (cell_count == 0) return 1'b0;
+    return cell_memory[1 + int'(index % cell_count)][23];
+  endfunction
+
+  // A symbol is complete when the next cell starts one, or meets a flag error at a symbol boundary
+  function automatic bit cell_ends_symbol(longint next_index);
+    if (next_index >= input_total) return 1'b1;
+    return (cell_starts_symbol(next_index) || cell_flag_error(next_index)) && !cell_drops_symbol(next_index);
+  endfunction
+
+  function automatic longint symbol_last_data_bin(int symbol);
+    logic [34:0] bin_word;
+    longint first;
+    first = symbol_bin(symbol);
+    for (longint index = symbol_bin(symbol + 1) - 1; index > first; index--) begin
+      bin_word = case_bin(index);
+      if (bin_word[31:16] != 16'h0000) return index;
+    end
+    return first;
+  endfunction
+
   // Port monitor of the core side
   always @(posedge core_clk) begin
     logic [34:0] expected;
     logic [34:0] observed;
-    longint offered_position;
+    bit offered_first;
+    bit bank_unread;
+    bit bank_busy;
     bit ready_fall_allowed;
     int symbol;
     core_cycle++;
@@ -382,23 +440,43 @@ module bangor_fb_tb;
       if (carrier_out_valid) report_error("carrier_out_valid high while the datapath is in reset or stopped");
     end
 
+    // Bank of the symbol being filled
+    if (input_index == 0 && output_index == 0) output_backed_up = 1'b0;
+    if (carrier_out_valid && !carrier_out_ready) output_backed_up = 1'b1;
+    if (input_symbol != rule_symbol) begin
+      rule_symbol = input_symbol;
+      rule_data_bin = input_symbol >= 2 ? symbol_last_data_bin(input_symbol - 2) : -1;
+      rule_last_bin = input_symbol >= 2 ? symbol_bin(input_symbol - 1) - 1 : -1;
+    end
+    bank_unread = rule_data_bin > output_index + BINS_IN_FLIGHT - 1 + (output_backed_up ? ALIGN_DEPTH_LIMIT : 0);
+    bank_busy = rule_last_bin >= output_index;
+
     // Input transfers
-    // cell_in_ready falls only for a bank swap. The input buffer takes two cells of the next symbol ahead of the
-    // swap, so ready may be low while one of the first three cells of a symbol is offered, but never in the first
-    // symbol after a start, which needs no swap.
-    offered_position = cell_in_symbol_start ? 0 : input_index - input_symbol_first_cell;
-    ready_fall_allowed = driven_junk || offered_position == 0
-                         || (offered_position <= 2 && !(check_first_symbol && input_symbol == 0));
-    if (check_ready_fall && cell_in_valid && !cell_in_ready && !ready_fall_allowed && !core_in_reset) begin
-      if (ready_low_cycles == 0) ready_low_cell = input_index;
+    // cell_in_ready is low with a cell offered only while that cell starts a symbol whose bank is not free, while
+    // the first cell of a case waits for the commit that starts the datapath, and while a flag error sets up the
+    // next symbol. Outside a frame any cell with the frame flag starts one.
+    offered_first = !driven_junk && !cell_drops_symbol(input_index)
+                    && (cell_in_frame_start || (cell_in_symbol_start && !input_discarding));
+    ready_fall_allowed = driven_junk || (offered_first && bank_busy) || (!driven_junk && input_index == 0);
+    if (flag_setup_window > 0) begin
+      flag_setup_window--;
+      if (!ready_fall_allowed && cell_in_valid && !cell_in_ready && flag_setup_cycles < FLAG_SETUP_CYCLES) begin
+        flag_setup_cycles++;
+        ready_fall_allowed = 1'b1;
+      end
+    end
+    if (check_ready_fall && cell_in_valid && !cell_in_ready && !ready_fall_allowed && !core_in_reset && !expect_stopped) begin
+      if (ready_low_cycles == 0) begin
+        ready_low_cell = input_index;
+        ready_low_position = cell_in_symbol_start ? 0 : input_index - input_symbol_first_cell;
+      end
       ready_low_cycles++;
     end
     else if (ready_low_cycles > 0) begin
       ready_errors++;
       if (ready_errors <= 5) begin
-        report_error($sformatf("case %s: cell_in_ready low for %0d cycles at cell %0d of symbol %0d (cell %0d of the case)",
-                               case_name, ready_low_cycles, ready_low_cell - input_symbol_first_cell, input_symbol,
-                               ready_low_cell % cell_count));
+        report_error($sformatf("case %s: cell_in_ready low for %0d cycles with cell %0d of symbol %0d offered (cell %0d of the case), outside a bank swap",
+                               case_name, ready_low_cycles, ready_low_position, input_symbol, ready_low_cell % cell_count));
       end
       ready_low_cycles = 0;
     end
@@ -407,10 +485,33 @@ module bangor_fb_tb;
         if (junk_pending > 0) junk_pending--;
       end
       else begin
-        if (cell_in_symbol_start) input_symbol_first_cell = input_index;
+        if (cell_flag_error(input_index)) begin
+          flag_setup_window = FLAG_SETUP_WINDOW;
+          flag_setup_cycles = 0;
+          input_discarding = !cell_in_frame_start;
+        end
+        else if (input_discarding && cell_in_frame_start) begin
+          input_discarding = 1'b0;
+        end
+        if (!input_discarding) begin
+          if (cell_in_symbol_start) input_symbol_first_cell = input_index;
+          if (cell_in_frame_start && input_frames < 64) begin
+            input_frame_cycle[input_frames] = core_cycle;
+            input_frames++;
+          end
+          if (bank_unread && !core_in_reset) begin
+            early_errors++;
+            if (early_errors <= 5) begin
+              report_error({$sformatf("case %s: cell %0d of symbol %0d taken before symbol %0d was read: ", case_name,
+                                      input_index - input_symbol_first_cell, input_symbol, input_symbol - 2),
+                            $sformatf("%0d bins out, the symbol's last data carrier is bin %0d", output_index,
+                                      rule_data_bin)});
+            end
+          end
+        end
         input_index++;
         cells_taken++;
-        if (input_index == input_total || cell_starts_symbol(input_index)) begin
+        if (!input_discarding && cell_ends_symbol(input_index)) begin
           if (input_symbol < SYMBOL_DEPTH) input_symbol_done[input_symbol] = core_cycle;
           input_symbol++;
         end
@@ -433,7 +534,7 @@ module bangor_fb_tb;
       end
       else begin
         expected = case_bin(output_index);
-        if (observed !== expected) begin
+        if (observed !== expected && !gain_rule_check) begin
           mismatch_count++;
           if (mismatch_count <= 10) begin
             symbol = expected[33] ? output_symbol : output_symbol - 1;
@@ -1145,7 +1246,8 @@ module bangor_fb_tb;
     @(negedge core_clk);
     input_enable = 1'b0;
     $display("[%0.3f ns] case %s: %0d bins compared, %0d mismatches", $realtime, case_name, output_index, mismatch_count);
-    if (ready_errors > 5) report_error($sformatf("cell_in_ready fell in the middle of a symbol %0d times in all", ready_errors));
+    if (ready_errors > 5) report_error($sformatf("cell_in_ready fell outside a bank swap %0d times in all", ready_errors));
+    if (early_errors > 5) report_error($sformatf("a cell was taken into an unread bank %0d times in all", early_errors));
   endtask
 
   task automatic run_case(input string name, input int loops = 1);
@@ -1361,7 +1463,6 @@ module bangor_fb_tb;
 
   task automatic test_p2();
     check_ready_fall = 1'b1;
-    check_first_symbol = 1'b1;
     check_interval = 1'b1;
     run_case("p2_1k");
     core_reset_pulse(20);
@@ -1516,6 +1617,213 @@ module bangor_fb_tb;
     expect_status(STATUS_RUNNING, 16'h0000, "after refused commits");
     commit_expect(3'd3, 3'd7, 1'b0, 1'b0, 12'd3, 1'b0, "8K PP8 shortest frame");
     wait_status(STATUS_RUNNING, STATUS_RUNNING, 50, "running after the first valid commit");
+
+    test_bank_window();
+    test_commit_sweep();
+    test_commit_after_frame_start();
+  endtask
+
+  // Restart the datapath with a case of its own after a core reset
+  task automatic restart_with_case(input string name, input int loops = 1);
+    core_reset_pulse(20);
+    wait_status(STATUS_RUNNING | STATUS_CORE_RESET, 16'h0000, 50, $sformatf("core reset before case %s", name));
+    input_frames = 0;
+    case_begin(name, loops);
+  endtask
+
+  // Both banks full with carrier_out_ready low from the start: the cells of symbol 2 wait until the bank of symbol 0
+  // has been read
+  task automatic test_bank_window();
+    longint two_symbols;
+    longint start;
+    int starts;
+    check_ready_fall = 1'b1;
+    check_interval = 1'b1;
+    output_stall = 1'b1;
+    restart_with_case("bank_swap");
+    starts = 0;
+    two_symbols = 0;
+    while (two_symbols < cell_count && starts < 3) begin
+      if (cell_starts_symbol(two_symbols)) starts++;
+      if (starts < 3) two_symbols++;
+    end
+    start = core_cycle;
+    while (cells_taken < two_symbols && core_cycle - start < 100000) @(posedge core_clk);
+    core_cycles(3000);
+    if (cells_taken != two_symbols) begin
+      report_error($sformatf("case %s: %0d cells taken with carrier_out_ready low, expected the %0d cells of symbols 0 and 1",
+                             case_name, cells_taken, two_symbols));
+    end
+    output_stall = 1'b0;
+    case_end();
+  endtask
+
+  // A commit sent once the first cell of frame 1 has been taken changes frame 2 alone. The case's ring script waits
+  // for that transfer, so under a correct design the commit reaches the core after the cell arrived.
+  task automatic test_commit_after_frame_start();
+    string names [2] = '{"commit_gain", "commit_length"};
+    check_ready_fall = 1'b1;
+    check_interval = 1'b1;
+    foreach (names[index]) begin
+      restart_with_case(names[index]);
+      case_end();
+      if (input_frames >= 2) begin
+        $display("[%0.3f ns] case %s: first cell of frame 1 taken in core cycle %0d", $realtime, case_name,
+                 input_frame_cycle[1]);
+      end
+      expect_status(STATUS_COMMIT_PENDING | STATUS_FLAG_ERROR | STATUS_COMMIT_REFUSED, 16'h0000,
+                    $sformatf("case %s after its commit", case_name));
+    end
+  endtask
+
+  // Commit moments around frame starts
+  // Each frame but the first and last gets one commit of its own gain, sent either a number of cells before the
+  // frame's first cell is taken (negative moments) or a number of cycles after it. The case holds one frame at unity
+  // gain, whose bins are the values before gain, so the bench scales them by the gain that the rule gives each frame.
+  // A commit reaches the core between the cycle its COMMIT word is sent and the STATUS read that shows
+  // commit_pending clear. A frame whose first cell was taken inside that window may carry the gain from before the
+  // commit or the new one, and the bench accepts either for that frame alone.
+  localparam int SWEEP_COMMITS = 9;
+  localparam int SWEEP_LIMIT = 16;
+
+  longint      gain_rule_bin = 0;
+  int          gain_rule_frame = -1;
+  int          gain_rule_commits = 0;
+  int          gain_rule_gain [0:SWEEP_LIMIT-1];
+  longint      gain_rule_sent [0:SWEEP_LIMIT-1];
+  longint      gain_rule_seen [0:SWEEP_LIMIT-1];
+  int          gain_rule_candidate [2];
+  int          gain_rule_misses [2];
+  longint      gain_rule_first_miss [2];
+
+  function automatic logic [15:0] scaled_value(logic [15:0] value, int gain);
+    longint product;
+    product = (longint'($signed(value)) * longint'(gain) + 512) >>> 10;
+    if (product > 32767) return 16'h7FFF;
+    if (product < -32768) return 16'h8000;
+    return 16'(product);
+  endfunction
+
+  function automatic logic [34:0] scaled_bin(logic [34:0] unity, int gain);
+    return {unity[34:32], scaled_value(unity[31:16], gain), scaled_value(unity[15:0], gain)};
+  endfunction
+
+  // The last commit surely taken before the frame's first cell, and one that may have been
+  function automatic void gain_rule_open_frame();
+    longint arrival;
+    gain_rule_frame++;
+    gain_rule_misses = '{0, 0};
+    gain_rule_first_miss = '{-1, -1};
+    if (gain_rule_frame >= input_frames) begin
+      report_error($sformatf("case %s: frame %0d output before its first cell was taken", case_name, gain_rule_frame));
+      gain_rule_candidate = '{1024, 1024};
+      return;
+    end
+    arrival = input_frame_cycle[gain_rule_frame];
+    gain_rule_candidate[0] = gain_rule_gain[0];
+    for (int commit = 0; commit < gain_rule_commits; commit++) begin
+      if (gain_rule_seen[commit] >= 0 && gain_rule_seen[commit] < arrival) gain_rule_candidate[0] = gain_rule_gain[commit];
+    end
+    gain_rule_candidate[1] = gain_rule_candidate[0];
+    for (int commit = 0; commit < gain_rule_commits; commit++) begin
+      if (gain_rule_sent[commit] <= arrival && (gain_rule_seen[commit] < 0 || gain_rule_seen[commit] >= arrival)) begin
+        gain_rule_candidate[1] = gain_rule_gain[commit];
+      end
+    end
+  endfunction
+
+  function automatic void gain_rule_close_frame();
+    if (gain_rule_frame < 0) return;
+    if (gain_rule_misses[0] > 0 && gain_rule_candidate[0] == gain_rule_candidate[1]) begin
+      report_error($sformatf("case %s: frame %0d (first cell in core cycle %0d) differs from gain %0d in %0d bins, first bin %0d",
+                             case_name, gain_rule_frame, input_frame_cycle[gain_rule_frame], gain_rule_candidate[0],
+                             gain_rule_misses[0], gain_rule_first_miss[0]));
+    end
+    else if (gain_rule_misses[0] > 0 && gain_rule_misses[1] > 0) begin
+      report_error({$sformatf("case %s: frame %0d (first cell in core cycle %0d) matches neither gain %0d ", case_name,
+                              gain_rule_frame, input_frame_cycle[gain_rule_frame], gain_rule_candidate[0]),
+                    $sformatf("(%0d bins differ, first bin %0d) nor gain %0d (%0d bins differ, first bin %0d)",
+                              gain_rule_misses[0], gain_rule_first_miss[0], gain_rule_candidate[1], gain_rule_misses[1],
+                              gain_rule_first_miss[1])});
+    end
+    else begin
+      $display("[%0.3f ns] case %s: frame %0d (first cell in core cycle %0d) carries gain %0d", $realtime, case_name,
+               gain_rule_frame, input_frame_cycle[gain_rule_frame],
+               gain_rule_misses[0] == 0 ? gain_rule_candidate[0] : gain_rule_candidate[1]);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [34:0] unity;
+    logic [34:0] observed;
+    if (gain_rule_check && carrier_out_valid && carrier_out_ready) begin
+      unity = case_bin(gain_rule_bin);
+      observed = {carrier_out_frame_start, carrier_out_symbol_start, carrier_out_reserved, carrier_out_q, carrier_out_i};
+      if (unity[34]) begin
+        gain_rule_close_frame();
+        gain_rule_open_frame();
+      end
+      for (int candidate = 0; candidate < 2; candidate++) begin
+        if (observed !== scaled_bin(unity, gain_rule_candidate[candidate])) begin
+          if (gain_rule_misses[candidate] == 0) gain_rule_first_miss[candidate] = gain_rule_bin;
+          gain_rule_misses[candidate]++;
+        end
+      end
+      gain_rule_bin++;
+    end
+  end
+
+  task automatic test_commit_sweep();
+    int moments [SWEEP_COMMITS] = '{-200, -20, -4, 1, 10, 40, 100, 180, 350};
+    int gains [SWEEP_COMMITS] = '{3000, 700, 2048, 1500, 5000, 900, 4000, 1100, 65535};
+    logic [15:0] status;
+    longint first_cell;
+    int polls;
+    check_ready_fall = 1'b1;
+    check_interval = 1'b1;
+    gain_rule_bin = 0;
+    gain_rule_frame = -1;
+    gain_rule_commits = 1;
+    gain_rule_gain[0] = 1024;
+    gain_rule_sent[0] = 0;
+    gain_rule_seen[0] = 0;
+    gain_rule_check = 1'b1;
+    restart_with_case("bank_swap", SWEEP_COMMITS + 2);
+    while (!script_done) @(negedge ring_clk);
+    for (int commit = 0; commit < SWEEP_COMMITS; commit++) begin
+      first_cell = longint'(commit + 1) * cell_count;
+      ring_write(REGISTER_GAIN, 16'(gains[commit]));
+      if (moments[commit] < 0) begin
+        while (cells_taken < first_cell + moments[commit]) @(posedge core_clk);
+      end
+      else begin
+        while (input_frames < commit + 2) @(posedge core_clk);
+        repeat (moments[commit]) @(posedge core_clk);
+      end
+      gain_rule_gain[commit + 1] = gains[commit];
+      gain_rule_seen[commit + 1] = -1;
+      gain_rule_sent[commit + 1] = core_cycle;
+      gain_rule_commits = commit + 2;
+      ring_write(REGISTER_COMMIT, 16'h0000);
+      polls = 0;
+      read_status(status);
+      while ((status & STATUS_COMMIT_PENDING) != 0 && polls < 40) begin
+        read_status(status);
+        polls++;
+      end
+      if ((status & STATUS_COMMIT_PENDING) != 0) report_error($sformatf("sweep commit %0d still pending", commit));
+      gain_rule_seen[commit + 1] = core_cycle;
+      $display("[%0.3f ns] case %s: commit of gain %0d at moment %0d of frame %0d, sent in core cycle %0d, seen taken in %0d",
+               $realtime, case_name, gains[commit], moments[commit], commit + 1, gain_rule_sent[commit + 1],
+               gain_rule_seen[commit + 1]);
+    end
+    case_end();
+    gain_rule_close_frame();
+    if (gain_rule_frame != SWEEP_COMMITS + 1) begin
+      report_error($sformatf("case %s: %0d frames judged, expected %0d", case_name, gain_rule_frame + 1, SWEEP_COMMITS + 2));
+    end
+    gain_rule_check = 1'b0;
+    expect_status(STATUS_FLAG_ERROR | STATUS_COMMIT_REFUSED, 16'h0000, $sformatf("case %s after its commits", case_name));
   endtask
 
   task automatic test_ring();
@@ -1743,6 +2051,7 @@ module bangor_fb_tb;
   endtask
 
   task automatic test_flag_error();
+    check_ready_fall = 1'b1;
     run_case("flag_error");
     wait_status(STATUS_FLAG_ERROR, STATUS_FLAG_ERROR, 20, "flag_error after the case");
     ring_write(REGISTER_CLEAR, STATUS_FLAG_ERROR);
