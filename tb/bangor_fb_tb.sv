@@ -1677,14 +1677,22 @@ module bangor_fb_tb;
   endtask
 
   // Commit moments around frame starts
-  // Each frame but the first and last gets one commit of its own gain, sent either a number of cells before the
-  // frame's first cell is taken (negative moments) or a number of cycles after it. The case holds one frame at unity
-  // gain, whose bins are the values before gain, so the bench scales them by the gain that the rule gives each frame.
-  // A commit reaches the core between the cycle its COMMIT word is sent and the STATUS read that shows
+  // Each frame but the first and last gets one commit of its own gain. It is sent a number of cells before the
+  // frame's first cell is taken, a number of bins before the last data carrier of the symbol whose bank that cell
+  // waits for reaches the east port, or a number of cycles after the cell was taken. The case holds one frame at
+  // unity gain, whose bins are the values before gain, so the bench scales them by the gain that the rule gives each
+  // frame. A commit reaches the core between the cycle its COMMIT word is sent and the STATUS read that shows
   // commit_pending clear. A frame whose first cell was taken inside that window may carry the gain from before the
   // commit or the new one, and the bench accepts either for that frame alone.
-  localparam int SWEEP_COMMITS = 9;
+  localparam int SWEEP_COMMITS = 12;
   localparam int SWEEP_LIMIT = 16;
+
+  typedef enum int {CELLS_BEFORE, BINS_BEFORE_READ, CYCLES_AFTER} sweep_kind_t;
+
+  typedef struct {
+    sweep_kind_t kind;
+    int          amount;
+  } sweep_moment_t;
 
   longint      gain_rule_bin = 0;
   int          gain_rule_frame = -1;
@@ -1747,9 +1755,11 @@ module bangor_fb_tb;
                               gain_rule_first_miss[1])});
     end
     else begin
-      $display("[%0.3f ns] case %s: frame %0d (first cell in core cycle %0d) carries gain %0d", $realtime, case_name,
+      $display("[%0.3f ns] case %s: frame %0d (first cell in core cycle %0d) carries gain %0d%s", $realtime, case_name,
                gain_rule_frame, input_frame_cycle[gain_rule_frame],
-               gain_rule_misses[0] == 0 ? gain_rule_candidate[0] : gain_rule_candidate[1]);
+               gain_rule_misses[0] == 0 ? gain_rule_candidate[0] : gain_rule_candidate[1],
+               gain_rule_candidate[0] == gain_rule_candidate[1] ? "" :
+               $sformatf(", inside the window of the commit of gain %0d", gain_rule_candidate[1]));
     end
   endfunction
 
@@ -1774,10 +1784,16 @@ module bangor_fb_tb;
   end
 
   task automatic test_commit_sweep();
-    int moments [SWEEP_COMMITS] = '{-200, -20, -4, 1, 10, 40, 100, 180, 350};
-    int gains [SWEEP_COMMITS] = '{3000, 700, 2048, 1500, 5000, 900, 4000, 1100, 65535};
+    sweep_moment_t moments [SWEEP_COMMITS] = '{
+      '{CELLS_BEFORE, 200}, '{CELLS_BEFORE, 20}, '{CELLS_BEFORE, 4},
+      '{BINS_BEFORE_READ, 40}, '{BINS_BEFORE_READ, 25}, '{BINS_BEFORE_READ, 10},
+      '{CYCLES_AFTER, 1}, '{CYCLES_AFTER, 10}, '{CYCLES_AFTER, 40}, '{CYCLES_AFTER, 100}, '{CYCLES_AFTER, 180},
+      '{CYCLES_AFTER, 350}};
+    int gains [SWEEP_COMMITS] = '{3000, 700, 2048, 1500, 5000, 900, 4000, 1100, 1800, 300, 8000, 65535};
+    string kind_names [3] = '{"cells before", "bins before the bank is read for", "cycles after"};
     logic [15:0] status;
     longint first_cell;
+    longint bank_bin;
     int polls;
     check_ready_fall = 1'b1;
     check_interval = 1'b1;
@@ -1793,13 +1809,19 @@ module bangor_fb_tb;
     for (int commit = 0; commit < SWEEP_COMMITS; commit++) begin
       first_cell = longint'(commit + 1) * cell_count;
       ring_write(REGISTER_GAIN, 16'(gains[commit]));
-      if (moments[commit] < 0) begin
-        while (cells_taken < first_cell + moments[commit]) @(posedge core_clk);
-      end
-      else begin
-        while (input_frames < commit + 2) @(posedge core_clk);
-        repeat (moments[commit]) @(posedge core_clk);
-      end
+      case (moments[commit].kind)
+        CELLS_BEFORE: begin
+          while (cells_taken < first_cell - moments[commit].amount) @(posedge core_clk);
+        end
+        BINS_BEFORE_READ: begin
+          bank_bin = symbol_last_data_bin((commit + 1) * case_symbols - 2);
+          while (output_index < bank_bin - moments[commit].amount) @(posedge core_clk);
+        end
+        default: begin
+          while (input_frames < commit + 2) @(posedge core_clk);
+          repeat (moments[commit].amount) @(posedge core_clk);
+        end
+      endcase
       gain_rule_gain[commit + 1] = gains[commit];
       gain_rule_seen[commit + 1] = -1;
       gain_rule_sent[commit + 1] = core_cycle;
@@ -1813,9 +1835,9 @@ module bangor_fb_tb;
       end
       if ((status & STATUS_COMMIT_PENDING) != 0) report_error($sformatf("sweep commit %0d still pending", commit));
       gain_rule_seen[commit + 1] = core_cycle;
-      $display("[%0.3f ns] case %s: commit of gain %0d at moment %0d of frame %0d, sent in core cycle %0d, seen taken in %0d",
-               $realtime, case_name, gains[commit], moments[commit], commit + 1, gain_rule_sent[commit + 1],
-               gain_rule_seen[commit + 1]);
+      $display("[%0.3f ns] case %s: commit of gain %0d sent %0d %s frame %0d in core cycle %0d, seen taken in %0d",
+               $realtime, case_name, gains[commit], moments[commit].amount, kind_names[moments[commit].kind], commit + 1,
+               gain_rule_sent[commit + 1], gain_rule_seen[commit + 1]);
     end
     case_end();
     gain_rule_close_frame();
