@@ -369,13 +369,14 @@ module bangor_fb_tb;
 
   // West port rules
   // A bank is free for symbol s+2 once symbol s has been read. The bench sees a read only at the east port, so it
-  // judges it by two bins of symbol s: its last bin with a nonzero Q, which is a data carrier because pilots, nulls
-  // and reserved tones have Q = 0, and its last bin. The read of a data carrier cannot come before the carrier
-  // counter issues it, and no more than the counter and the eight registers behind it up to the east output register
-  // hold bins that are issued and not yet taken, so that bin is unread while more than BINS_IN_FLIGHT - 1 bins lie
-  // between it and the east port. Once a bin has been held at the port with carrier_out_ready low, the alignment
-  // buffer may hold up to the plan's largest depth on top. Once the last bin of symbol s has been taken the bank is
-  // free, so cell_in_ready may be low for the first cell of symbol s+2 only until then.
+  // judges it by two bins of symbol s. Its last bin with a nonzero Q is a data carrier, because pilots, nulls and
+  // reserved tones have Q = 0. That read cannot come before the carrier counter issues the bin, and no more than the
+  // counter and the eight registers behind it up to the east output register hold bins that are issued and not yet
+  // taken, so the bank is unread while more than BINS_IN_FLIGHT - 1 bins lie between that bin and the east port.
+  // Once a bin has been held at the port with carrier_out_ready low, the alignment buffer may hold up to the plan's
+  // largest depth on top. Every data carrier lies below the last active carrier, an edge pilot and the last bin with a
+  // nonzero value or the reserved flag, so once that bin has been taken the bank is read and cell_in_ready may no
+  // longer be low for the first cell of symbol s+2.
   localparam longint BINS_IN_FLIGHT = 9;
   localparam longint ALIGN_DEPTH_LIMIT = 48;
 
@@ -384,11 +385,12 @@ module bangor_fb_tb;
   localparam int FLAG_SETUP_CYCLES = 4;
   localparam int FLAG_SETUP_WINDOW = FLAG_SETUP_CYCLES + 2;
 
+  bit     input_started = 1'b0;
   bit     input_discarding = 1'b0;
   bit     output_backed_up = 1'b0;
   int     rule_symbol = -1;
   longint rule_data_bin = -1;
-  longint rule_last_bin = -1;
+  longint rule_active_bin = -1;
   int     flag_setup_window = 0;
   int     flag_setup_cycles = 0;
   int     early_errors = 0;
@@ -423,6 +425,17 @@ module bangor_fb_tb;
     return first;
   endfunction
 
+  function automatic longint symbol_last_active_bin(int symbol);
+    logic [34:0] bin_word;
+    longint first;
+    first = symbol_bin(symbol);
+    for (longint index = symbol_bin(symbol + 1) - 1; index > first; index--) begin
+      bin_word = case_bin(index);
+      if (bin_word[32:0] != 33'd0) return index;
+    end
+    return first;
+  endfunction
+
   // Port monitor of the core side
   always @(posedge core_clk) begin
     logic [34:0] expected;
@@ -446,18 +459,19 @@ module bangor_fb_tb;
     if (input_symbol != rule_symbol) begin
       rule_symbol = input_symbol;
       rule_data_bin = input_symbol >= 2 ? symbol_last_data_bin(input_symbol - 2) : -1;
-      rule_last_bin = input_symbol >= 2 ? symbol_bin(input_symbol - 1) - 1 : -1;
+      rule_active_bin = input_symbol >= 2 ? symbol_last_active_bin(input_symbol - 2) : -1;
     end
     bank_unread = rule_data_bin > output_index + BINS_IN_FLIGHT - 1 + (output_backed_up ? ALIGN_DEPTH_LIMIT : 0);
-    bank_busy = rule_last_bin >= output_index;
+    bank_busy = rule_active_bin >= output_index;
 
     // Input transfers
-    // cell_in_ready is low with a cell offered only while that cell starts a symbol whose bank is not free, while
-    // the first cell of a case waits for the commit that starts the datapath, and while a flag error sets up the
-    // next symbol. Outside a frame any cell with the frame flag starts one.
+    // cell_in_ready is low with a cell offered only while that cell starts a symbol whose bank is not free, until
+    // the first transfer after a core reset, which the commit that starts the datapath allows, and while a flag
+    // error sets up the next symbol. Outside a frame any cell with the frame flag starts one.
+    if (core_in_reset) input_started = 1'b0;
     offered_first = !driven_junk && !cell_drops_symbol(input_index)
                     && (cell_in_frame_start || (cell_in_symbol_start && !input_discarding));
-    ready_fall_allowed = driven_junk || (offered_first && bank_busy) || (!driven_junk && input_index == 0);
+    ready_fall_allowed = driven_junk || (offered_first && bank_busy) || !input_started;
     if (flag_setup_window > 0) begin
       flag_setup_window--;
       if (!ready_fall_allowed && cell_in_valid && !cell_in_ready && flag_setup_cycles < FLAG_SETUP_CYCLES) begin
@@ -481,6 +495,7 @@ module bangor_fb_tb;
       ready_low_cycles = 0;
     end
     if (cell_in_valid && cell_in_ready) begin
+      input_started = 1'b1;
       if (driven_junk) begin
         if (junk_pending > 0) junk_pending--;
       end
