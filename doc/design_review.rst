@@ -23,7 +23,9 @@ run that covers it.
      - The write side takes the configuration at the input frame start and stores a descriptor with each bank. The
        read side and the output stage use the descriptor of the bank they read.
      - bench run ``config``: gain, frame length and frame closing change between two frames, both frames checked
-       against the model.
+       against the model, and commits timed against frame starts, also while a frame's first cell waits for the bank
+       swap (cases ``commit_gain``, ``commit_length`` and a sweep of gains). Every run checks that ``cell_in_ready``
+       falls only where the interface lists it.
    * - R2
      - The ring node acknowledges back-to-back position writes and shadow writes that it cannot take, so they are lost
        or torn.
@@ -39,7 +41,8 @@ run that covers it.
      - Four-phase handshakes on levels whose idle state is the reset state, each half cleared when either domain is
        reset. The outcome of each reset alone is specified in the interface.
      - bench run ``resets``: each reset alone in mid-traffic after an odd and an even number of commits, with an
-       access in the first cycle after it ends.
+       access in the first cycle after it ends, and answered pilot and tone writes with a core reset swept across
+       the answer.
    * - R4
      - BIST raises ``A_BIST_EN`` while functional accesses are still active, against the macro datasheet, and the
        datapath resumes on march data afterwards.
@@ -109,4 +112,5 @@ run that covers it.
      - The other domain's reset is captured and passed through an ordinary synchronizer, and used as a synchronous
        clear of the crossing. The crossing data registers have no reset, so they stay stable while sampled.
      - the sign-off crossing check, which passes on the placed netlist (run r05), and bench run ``resets``. The race
-       itself, a ring reset within a core clock of the load, is not simulated at the top level.
+       itself, a ring reset within a core clock of the load, is not simulated at the top level. The position SRAMs'
+       pins follow the same rule against a core reset, checked by the bench's models of the two macros.
