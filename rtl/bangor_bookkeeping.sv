@@ -28,7 +28,6 @@ module bangor_bookkeeping
   output logic             next_bank_full,
   input  logic             cell_write,
   input  logic             cell_write_frame_start,
-  input  config_t          cell_write_config,
   input  logic             flag_error,
 
   // write path
@@ -134,7 +133,7 @@ module bangor_bookkeeping
 
   assign setup_cell_count = cells_of_type(fill_type);
 
-  // Frame configuration, the copy that the frame's first cell took at the port
+  // Frame configuration, taken at the frame start
   bangor_clock_gate u_frame_config_gate (
     .clk         (clk),
     .enable      (cell_write_frame_start),
@@ -146,7 +145,7 @@ module bangor_bookkeeping
     if (!rst_n) begin
       frame_config <= '0;
     end else if (cell_write_frame_start) begin
-      frame_config <= cell_write_config;
+      frame_config <= core_config;
     end
   end
 

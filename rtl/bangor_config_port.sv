@@ -37,6 +37,7 @@ module bangor_config_port
   input  logic        datapath_running,
   input  logic        bist_active,
   input  logic        cell_flag_error,
+  input  logic        frame_start_waiting,
 
   output logic        status_running,
   output logic        status_flag_error,
@@ -94,7 +95,10 @@ module bangor_config_port
   logic position_take;
   logic clear_take;
 
-  assign commit_take = commit_armed & commit_request_sync & ~commit_acknowledge & ~ring_reset_seen;
+  // A commit waits while a frame's first cell is between its transfer at the port and its write, so the frame keeps
+  // the configuration that the cell met on arrival.
+  assign commit_take = commit_armed & commit_request_sync & ~commit_acknowledge & ~ring_reset_seen
+                     & ~frame_start_waiting;
   assign position_take = position_armed & position_request_sync & ~position_acknowledge & ~ring_reset_seen;
   assign clear_take = clear_armed & clear_request_sync & ~clear_acknowledge & ~ring_reset_seen;
 

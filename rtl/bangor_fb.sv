@@ -132,6 +132,7 @@ module bangor_fb
 
   config_t     core_config;
   logic        core_config_valid;
+  logic        frame_start_waiting;
   logic        position_write_pilot;
   logic        position_write_tone;
   logic [9:0]  position_address;
@@ -165,6 +166,7 @@ module bangor_fb
     .datapath_running         (datapath_running),
     .bist_active              (bist_active),
     .cell_flag_error          (flag_error),
+    .frame_start_waiting      (frame_start_waiting),
     .status_running           (status_running),
     .status_flag_error        (status_flag_error),
     .status_write_dropped     (status_write_dropped),
@@ -183,7 +185,6 @@ module bangor_fb
   logic        cell_write;
   logic        cell_write_frame_start;
   logic [19:0] cell_write_data;
-  config_t     cell_write_config;
 
   bangor_input_stage u_input_stage (
     .clk                    (core_clk),
@@ -196,7 +197,6 @@ module bangor_fb
     .cell_in_frame_start    (cell_in_frame_start),
     .input_open             (input_open),
     .bist_active            (bist_active),
-    .core_config            (core_config),
     .expect_symbol_start    (expect_symbol_start),
     .expect_frame_start     (expect_frame_start),
     .cell_accept            (cell_accept),
@@ -206,7 +206,7 @@ module bangor_fb
     .cell_write             (cell_write),
     .cell_write_frame_start (cell_write_frame_start),
     .cell_write_data        (cell_write_data),
-    .cell_write_config      (cell_write_config),
+    .frame_start_waiting    (frame_start_waiting),
     .flag_error             (flag_error)
   );
 
@@ -242,7 +242,6 @@ module bangor_fb
     .next_bank_full         (next_bank_full),
     .cell_write             (cell_write),
     .cell_write_frame_start (cell_write_frame_start),
-    .cell_write_config      (cell_write_config),
     .flag_error             (flag_error),
     .cell_write_bank        (cell_write_bank),
     .cell_write_index       (cell_write_index),

@@ -2,12 +2,10 @@
 // register and may fall a cycle late without losing a cell. The head cell is checked against the
 // position that the bookkeeping expects. Outside a frame we drop every cell until one carries the
 // frame flag, and a cell with wrong flags ends the frame and is judged again in the next cycle as
-// the first cell outside a frame. A cell that carries the frame flag takes a copy of the core
-// configuration as it enters, and its frame is built with that copy.
+// the first cell outside a frame. While a cell with the frame flag waits here, the core holds back
+// a commit, so the frame is built with the configuration that its first cell met at the port.
 
-module bangor_input_stage
-  import bangor_fb_pkg::*;
-(
+module bangor_input_stage (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -23,9 +21,6 @@ module bangor_input_stage
   input  logic        input_open,
   input  logic        bist_active,
 
-  // configuration at the port
-  input  config_t     core_config,
-
   // expected position and bank state from the bookkeeping
   input  logic        expect_symbol_start,
   input  logic        expect_frame_start,
@@ -38,7 +33,7 @@ module bangor_input_stage
   output logic        cell_write,
   output logic        cell_write_frame_start,
   output logic [19:0] cell_write_data,
-  output config_t     cell_write_config,
+  output logic        frame_start_waiting,
   output logic        flag_error
 );
 
@@ -64,8 +59,6 @@ module bangor_input_stage
   logic [1:0] port_cells;
   logic       symbol_taken;
   logic       bank_blocked;
-  config_t    head_config;
-  config_t    tail_config;
 
   assign arriving = {cell_in_frame_start, cell_in_symbol_start, cell_in_q, cell_in_i};
 
@@ -80,7 +73,6 @@ module bangor_input_stage
   assign cell_write = head_valid && !head_mismatch && !head_discard && cell_accept;
   assign cell_write_frame_start = cell_write && head.frame_start;
   assign cell_write_data = {head.q, head.i};
-  assign cell_write_config = head_config;
 
   assign pop = cell_write || (head_valid && head_discard);
 
@@ -102,7 +94,7 @@ module bangor_input_stage
   // Ready is a register, so it is set from the cell the port will offer next. Once every cell of the
   // symbol being filled has been taken (written or waiting here), that cell opens the next symbol,
   // which goes to the other bank. It is taken only when its bank is free, so no cell waits here for
-  // a swap and a commit during the wait is kept for the next frame.
+  // a swap.
   assign port_cells = entry_count + 2'(push);
   assign symbol_taken = port_cells > fill_cells_left;
   assign bank_blocked = symbol_taken ? next_bank_full : fill_bank_full;
@@ -132,22 +124,9 @@ module bangor_input_stage
     end
   end
 
-  // Configuration of the frame each waiting cell starts
-  // A commit can reach the core between a first cell's transfer and its write, and must then wait for
-  // the next frame.
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (entry_count == 2'd2) begin
-        if (tail.frame_start) head_config <= tail_config;
-      end else if (push && cell_in_frame_start) begin
-        head_config <= core_config;
-      end
-    end else if (push && entry_count == 2'd0 && cell_in_frame_start) begin
-      head_config <= core_config;
-    end
-    if (push && entry_count_next == 2'd2 && cell_in_frame_start) begin
-      tail_config <= core_config;
-    end
-  end
+  // A frame's first cell between its transfer and its write
+  // BIST leaves cells here until the next core reset, and no commit then matters.
+  assign frame_start_waiting = !bist_active && ((entry_count != 2'd0 && head.frame_start) ||
+                                                (entry_count == 2'd2 && tail.frame_start));
 
 endmodule
