@@ -22,7 +22,7 @@ Data path
      - Work
    * - Input stage
      - ``bangor_input_stage``
-     - two-entry skid buffer on the west port, flag checks, discard until a frame start, the configuration each frame's first cell meets at the port
+     - two-entry skid buffer on the west port, flag checks, discard until a frame start, commits held back while a frame's first cell waits
    * - Symbol bookkeeping
      - ``bangor_bookkeeping``
      - frame position, data-cell count, bank descriptors, bank swap
