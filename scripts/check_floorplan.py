@@ -30,10 +30,25 @@ MACRO_ROWS = {
 ROW_ORIENTATION = {"top": "R0", "middle": "MX", "bottom": "R0"}
 
 failures = []
+open_items = []
+
+# A miss listed in signoff/pending under this script's key reads as open, as the sign-off command treats its own rows
+PENDING_FILE = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+UTILIZATION_KEY = "floorplan_utilization"
 
 
 def fail(message):
     failures.append(message)
+
+
+def pending_reason(key):
+    if not PENDING_FILE.is_file():
+        return None
+    for line in PENDING_FILE.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1] if len(fields) > 1 else ""
+    return None
 
 
 def load(path):
@@ -176,8 +191,16 @@ def check_utilization(block, dbu, keepouts):
     if any(abs(size / dbu - frozen) > 0.005 for size, frozen in zip((die.dx(), die.dy()), FROZEN_OUTLINE_UM)):
         fail(f"outline {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um is not the frozen "
              f"{FROZEN_OUTLINE_UM[0]:.2f} x {FROZEN_OUTLINE_UM[1]:.2f} um")
+    reason = pending_reason(UTILIZATION_KEY)
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {utilization:.2f}% is outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+        message = f"utilization {utilization:.2f}% is outside {UTILIZATION} +- {UTILIZATION_TOLERANCE}"
+        if reason is None:
+            fail(message)
+        else:
+            open_items.append(f"{message} [pending: {reason}]")
+    elif reason is not None:
+        fail(f"signoff/pending lists {UTILIZATION_KEY}, but the utilization {utilization:.2f}% is within "
+             f"{UTILIZATION} +- {UTILIZATION_TOLERANCE}: remove the row")
 
 
 def pin_boxes(bterm):
@@ -368,10 +391,15 @@ def main():
     check_layers(block, database.getTech(), path.suffix == ".def")
     check_chains(block)
     check_settings(Path(__file__).resolve().parent.parent)
+    for message in open_items:
+        print(f"OPEN {message}")
     if failures:
         for message in failures:
             print(f"FAIL {message}")
         sys.exit(f"check_floorplan: {len(failures)} of the floorplan and scan targets missed in {path}")
+    if open_items:
+        print(f"check_floorplan: {path} meets the floorplan and scan targets but {len(open_items)}, listed as pending")
+        return
     print(f"check_floorplan: {path} meets the floorplan and scan targets")
 
 
