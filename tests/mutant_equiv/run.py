@@ -112,7 +112,7 @@ def queue_count(bad):
     return {"bangor_interleaver_mutant.sv": text}
 
 
-# Mutant 7: clear_armed stuck at 1 where the clear is taken
+# Mutant 8: clear_armed stuck at 1 where the clear is taken
 CLEAR_TAKE = "  assign clear_take = clear_armed & clear_request_sync & "
 CLEAR_TAKE_ARMED = "  assign clear_take = clear_request_sync & "
 
@@ -162,7 +162,7 @@ PROOFS = [
     {"mutant": 3, "name": "odd_table", "change": "write-side odd table in step 0, 32K only", "make": odd_table,
      "rtl": ["bangor_fb_pkg.sv", "bangor_clock_gate.sv", "bangor_interleaver.sv", "bangor_bookkeeping.sv"],
      "shared": ["dprove.abc"], "tool": "abc"},
-    {"mutant": 7, "name": "clear_armed", "change": "clear_armed stuck at 1", "make": clear_armed,
+    {"mutant": 8, "name": "clear_armed", "change": "clear_armed stuck at 1", "make": clear_armed,
      "rtl": ["bangor_fb_pkg.sv", "bangor_clock_gate.sv", "bangor_sync.sv", "bangor_reset_capture.sv",
              "bangor_config_port.sv"], "shared": ["clock_gate_latch.sv"], "tool": "sby"},
     {"mutant": 10, "name": "read_cell", "change": "read_cell loads in every cycle", "make": read_cell,

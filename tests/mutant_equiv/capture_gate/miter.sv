@@ -12,6 +12,7 @@ module miter (
   input logic        read_enable,
   input logic [9:0]  read_address,
   input logic        bist_active,
+  input logic        bist_block_next,
   input logic        bist_en,
   input logic        bist_men,
   input logic        bist_wen,
@@ -37,7 +38,7 @@ module miter (
 
   memory_port_original #(.ADDRESS_BITS(10), .DATA_BITS(16)) u_original (
     .clk, .rst_n, .test_enable(1'b0), .write_enable, .write_address, .write_data, .write_mask, .read_enable,
-    .read_address, .read_data(read_data_original), .bist_active, .bist_en, .bist_men, .bist_wen, .bist_ren,
+    .read_address, .read_data(read_data_original), .bist_active, .bist_block_next, .bist_en, .bist_men, .bist_wen, .bist_ren,
     .bist_address, .bist_data_one, .bist_check, .bist_expect_one, .bist_check_address, .bist_clear,
     .bist_fail(fail_original), .bist_fail_count(count_original), .bist_first_fail_address(address_original),
     .pin_men(men_original), .pin_wen(wen_original), .pin_ren(ren_original), .pin_address(pin_address_original),
@@ -45,7 +46,7 @@ module miter (
 
   memory_port_mutant #(.ADDRESS_BITS(10), .DATA_BITS(16)) u_mutant (
     .clk, .rst_n, .test_enable(1'b0), .write_enable, .write_address, .write_data, .write_mask, .read_enable,
-    .read_address, .read_data(read_data_mutant), .bist_active, .bist_en, .bist_men, .bist_wen, .bist_ren,
+    .read_address, .read_data(read_data_mutant), .bist_active, .bist_block_next, .bist_en, .bist_men, .bist_wen, .bist_ren,
     .bist_address, .bist_data_one, .bist_check, .bist_expect_one, .bist_check_address, .bist_clear,
     .bist_fail(fail_mutant), .bist_fail_count(count_mutant), .bist_first_fail_address(address_mutant),
     .pin_men(men_mutant), .pin_wen(wen_mutant), .pin_ren(ren_mutant), .pin_address(pin_address_mutant),
@@ -67,14 +68,35 @@ module miter (
   end
 
   // Environment
-  // The requests come from registers that the core reset clears, and the BIST controller checks a word only after
-  // reading it. The proof starts in a core reset.
-  always_ff @(posedge clk) started <= 1'b1;
+  // The requests come from registers that a core reset clears at its first clock edge, the BIST controller gives the
+  // next cycle's block of the functional enables a cycle ahead, and it checks a word only after reading it. The
+  // port's own stage delays bist_check by a cycle, and the check address comes with that stage. The
+  // proof starts in a core reset.
+  logic reset_at_edge = 1'b1;
+  logic block_previous;
+  logic check_previous;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+    reset_at_edge <= !rst_n;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_previous <= 1'b0;
+      check_previous <= 1'b0;
+    end else begin
+      block_previous <= bist_block_next;
+      check_previous <= bist_check;
+    end
+  end
 
   always_comb begin
     if (!started) assume (!rst_n);
-    if (!rst_n) assume (!write_enable && !read_enable && !bist_en);
-    if (bist_check && (bist_check_address >> 10) == 11'd0) assume (seen_capture);
+    if (!rst_n && reset_at_edge) assume (!write_enable && !read_enable);
+    if (!rst_n) assume (!bist_en);
+    if (rst_n) assume ((bist_active || bist_en) == block_previous);
+    if (check_previous && (bist_check_address >> 10) == 11'd0) assume (seen_capture);
   end
 
   // A core reset between a read and its capture leaves the original with older data, so the registers are

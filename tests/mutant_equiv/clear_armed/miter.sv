@@ -1,4 +1,4 @@
-// The core half of the ring crossings as written and as mutant 7, which takes a clear request without having seen
+// The core half of the ring crossings as written and as mutant 8, which takes a clear request without having seen
 // it low since the core reset. The ring drops every request when it sees a core reset and raises a new one only
 // after that, so after a core reset the clear request is low for at least one ring cycle (more than three core
 // cycles) before any request rises, and no flag can be raised before a commit. Under these rules every output
@@ -17,7 +17,8 @@ module miter import bangor_fb_pkg::*; (
   input logic [2:0]  clear_mask,
   input logic        datapath_running,
   input logic        bist_active,
-  input logic        cell_flag_error
+  input logic        cell_flag_error,
+  input logic        frame_start_waiting
 );
   logic started = 1'b0;
   logic [1:0] clear_low_cycles;
@@ -38,7 +39,7 @@ module miter import bangor_fb_pkg::*; (
     .clear_acknowledge(clear_acknowledge_o), .core_config(core_config_o), .core_config_valid(core_config_valid_o),
     .position_write_pilot(position_write_pilot_o), .position_write_tone(position_write_tone_o),
     .position_address(position_address_o), .position_data(position_data_o), .datapath_running, .bist_active,
-    .cell_flag_error, .status_running(status_o[0]), .status_flag_error(status_o[1]),
+    .cell_flag_error, .frame_start_waiting, .status_running(status_o[0]), .status_flag_error(status_o[1]),
     .status_write_dropped(status_o[2]), .status_commit_refused(status_o[3]), .status_bist_stopped(status_o[4]));
 
   bangor_config_port_mutant u_mutant (.clk, .rst_n, .ring_reset_n, .scan_en(1'b0), .commit_request, .commit_config,
@@ -47,7 +48,7 @@ module miter import bangor_fb_pkg::*; (
     .clear_acknowledge(clear_acknowledge_m), .core_config(core_config_m), .core_config_valid(core_config_valid_m),
     .position_write_pilot(position_write_pilot_m), .position_write_tone(position_write_tone_m),
     .position_address(position_address_m), .position_data(position_data_m), .datapath_running, .bist_active,
-    .cell_flag_error, .status_running(status_m[0]), .status_flag_error(status_m[1]),
+    .cell_flag_error, .frame_start_waiting, .status_running(status_m[0]), .status_flag_error(status_m[1]),
     .status_write_dropped(status_m[2]), .status_commit_refused(status_m[3]), .status_bist_stopped(status_m[4]));
 
   // Ring behaviour after a core reset

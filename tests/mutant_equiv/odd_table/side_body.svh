@@ -4,6 +4,8 @@
   logic core_config_valid, bist_active;
   logic datapath_running, input_open, expect_symbol_start, expect_frame_start, cell_accept;
   logic cell_write, cell_write_frame_start, flag_error;
+  logic [1:0] fill_cells_left;
+  logic fill_bank_full, next_bank_full;
   logic cell_write_bank, cell_write_last;
   logic [14:0] cell_write_index;
   logic [1:0] written_stage, written_bank_stage;
@@ -72,7 +74,7 @@
   assign shown_register = 1'b0;
 `endif
 
-  assign shown = {shown_register, datapath_running, input_open, expect_symbol_start, expect_frame_start,
+  assign shown = {fill_cells_left, fill_bank_full, next_bank_full, shown_register, datapath_running, input_open, expect_symbol_start, expect_frame_start,
                   cell_accept, cell_write_bank, cell_write_last, cell_accept ? cell_write_index : 15'd0, bank_full,
                   bank_frame_start, bank_read_form, bank_odd_table, bank_symbol_type, bank_symbol_index,
                   bank_cell_count, bank_config[0].fft_size, bank_config[1].fft_size, bank_config[0].gain,
