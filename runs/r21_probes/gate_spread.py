@@ -1,3 +1,7 @@
+# Probe: span of the registers behind each clock gate's output net (copies included) on a placed database
+# Usage: openroad -python -exit gate_spread.py DB; the alignment buffer's mean uses the metric of
+# runs/r20_probes/align_entry_spread.py (x span plus y span), which groups by entry name and so misses copies
+import statistics
 import odb, sys
 db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
@@ -18,6 +22,5 @@ spans.sort(reverse=True)
 print("gates", len(spans))
 for s in spans[:15]:
     print("%.0f %s n=%d x %.0f-%.0f y %.0f-%.0f" % s)
-import statistics
 al = [s[0] for s in spans if "align" in s[1]]
 print("align: n=%d mean %.0f max %.0f" % (len(al), statistics.mean(al), max(al)))

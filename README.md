@@ -107,7 +107,6 @@ Each is a row of `signoff/pending`, with its figure and cause.
   on Metal5 and the top metals, the highest at 827.
 - The shift session's delay cells: the resizer reports fewer cells than the database gains (r20: "14 hold buffers"
   for 181 cells), so the stage lists the cells it finds added, not the message's count.
-
 - Utilization: 53.42% of the free area in run r21's placement, against 52% +- 1. The outline is fixed by the
   locked die-area limits, and the mend under the freeze adds 131 cells at synthesis. The floorplan check prints it
   as open while its row stands in `signoff/pending`.
