@@ -5,6 +5,63 @@ set started [clock seconds]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
+# Clock gate copies by position
+# The placement spreads the registers behind one gate by bit position, those of an alignment-buffer entry along
+# the whole of channel B (up to 3.5 mm in run r21), and the gate's own tree then spans it: 496 registers came more
+# than 0.6 ns after the mean, and the tree needed 1,070 hold buffers (run r21). The registers of each gate are taken
+# in order of x, in groups no wider than the span, and every group but the one nearest the gate gets a copy of the
+# gate at its centre, on the same inputs.
+set gate_span [expr {int(600 * [$block getDbUnitsPerMicron])}]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm] }
+  }
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $gate_span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} continue
+
+  set gate_x [lindex [$inst getLocation] 0]
+  set distances [lmap group $groups {
+    expr {abs(([lindex $group 0 0] + [lindex $group end 0]) / 2 - $gate_x)}
+  }]
+  set keep [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $keep} continue
+    set group [lindex $groups $index]
+    set name "[$inst getName]_copy$index"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {GATE SCE CLK} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $net
+    }
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock gate copies: $gate_copies"
+global_connect
+detailed_placement
+
 # Scan nets joined after the first repair
 estimate_parasitics -placement
 repair_design

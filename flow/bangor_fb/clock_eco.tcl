@@ -143,7 +143,8 @@ set wanted {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
 }
-detailed_placement
+# A window wider than the default 500 sites by 100 rows, as in the global-route stage (DPL-0036 in run r21)
+detailed_placement -max_displacement {1500 750}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 dict for {inst_name location} $wanted {
   lassign $location x0 y0

@@ -394,7 +394,8 @@ set wanted {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
 }
-detailed_placement
+# A window wider than the default 500 sites by 100 rows, as in the global-route stage (DPL-0036 in run r21)
+detailed_placement -max_displacement {1500 750}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 # New cells that legalizing took far from where they were put
 set far_moves 0
@@ -437,7 +438,7 @@ if {[llength $far_buffers]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  detailed_placement
+  detailed_placement -max_displacement {1500 750}
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 puts "ECO round $round: [llength $far_buffers] hold cells far from their loads buffered"

@@ -34,7 +34,29 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
-detailed_placement
+# The repair's wire buffers stand where the wire needs them. In run r21 11 of them had no free site within the
+# legalizer's default window of 500 sites by 100 rows (DPL-0036), so the window is widened to 1,500 by 750 um, and
+# every cell that legalizing takes more than 100 um is listed with where the repair put it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set wanted [$inst getName] [$inst getLocation] }
+}
+detailed_placement -max_displacement {1500 750}
+set far_moves 0
+dict for {inst_name location} $wanted {
+  lassign $location x0 y0
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$moved > 100} {
+    puts [format "5_1_grt: %s (%s) moved %.1f um by legalizing, from (%.2f, %.2f) um" $inst_name \
+      [[$inst getMaster] getName] $moved [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+    incr far_moves
+  }
+}
+puts "5_1_grt: $far_moves cells moved more than 100 um by legalizing"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt.incremental_congestion.rpt
 
 check_placement -verbose -report_file_name $build/reports/5_1_grt.check_placement.rpt
