@@ -44,14 +44,26 @@ Figures
        (``DPL-0036``)
    * - Detailed route
      - started 15:28 at 12 threads; markers after each pass: 51,358, 19,322, 17,851, 2,420, 1,405, 1,324, 1,108,
-       845, 751, 602, 292, 256, 157, 153; the later passes took 11 to 25 minutes each, on the tiles that kept
-       their markers; 149 markers 90% into pass 14 at 18:34
+       845, 751, 602, 292, 256, 157, 153, 139, 119; the later passes took 11 to 35 minutes each, on the tiles that
+       kept their markers; stopped in pass 16, about four hours in, when the session had to end, so no routed
+       database was saved
      - not reached
+
+The router's marker reports after passes 5 and 10 (``5_2_route.drc.rpt-5.rpt`` and ``-10.rpt``) put 520 of 1,324
+and 131 of 292 markers in one stretch of channel A, x = 1,900 to 2,300 um between the symbol SRAMs ``b1_m2`` (top
+edge at y = 1344.8 um) and ``b0_m2`` (bottom edge, with its pins, at y = 1425.1 um): shorts on Metal2 to Metal5 and
+Metal2 spacing at the SRAM address nets, and Metal4 spacing to the lower macro's VSS at its top edge. Pass 14 took 34
+minutes at about one core's CPU time (37 minutes), so the last passes work on those few tiles. Why that stretch is
+harder than in r19 and r20 (16 passes, 78 minutes) was not read: the 54 cells that legalizing moved down from the top
+edge, and the gate copies, are the changes since.
 
 A process of the start that was stopped at 14:17 (the flow without the copies, from r21's clock stage) kept running
 in the same build folder until about 15:29, when it ended in the same legalization stop. It wrote no database
 (``5_1_grt.odb`` holds the copies), but the report files of the global route before repair may be its own, so the
 figures above are read from r22's log only. It took one core from r22 for that time.
+
+The next start is the global-route database ``5_1_grt`` of this run, if the build folder survives; otherwise the
+clock stage.
 
 Not run or not read
 -------------------

@@ -26,4 +26,4 @@ r18,2026-12-21,61a1b72,sign-off (two ECO rounds; shift-mode session),27401,52.98
 r19,2026-12-21,8858f88,sign-off (clock ECO; two ECO rounds),27401,52.98,-0.138,-0.210,-0.280,4,,,not a release; SIGNOFF FAIL: 15 open nets (clock repeater nets and two or more hold-cell nets); 15 nets with no or partial parasitics (7 clock repeater nets unrouted by the clock ECO) so timing is not fair; shift-mode hold -0.280 ns at typical; built from synthesis on a new machine; 14 antenna nets; 63 slew pins at slow; lvs, drc and later checks not read
 r20,2026-12-21,d3d7244,sign-off (clock ECO; two ECO rounds; on r19's route),27401,52.98,-0.356,-0.536,-0.035,4,1,714264,not a release; SIGNOFF FAIL: drc (1 TM1.b marker between net22193 and VSS) and clocks (shift-mode port skew 2.361 ns from the alignment buffer's clock gates) and slack (setup -0.356 ns; hold -0.035 ns at fast on a scan input) and parasitics (only its stale r19 row); every net routed with parasitics; shift-mode crossings pass; 98 slew pins at slow; 14 antenna nets; scan wiring 5.96%; power 33.30 and 48.83 mW; IR 0.64 and 0.49%; netlist checks pass with slow and fast delays
 r21,2026-12-22,b157fff,global route (stopped; no routed database),27546,53.42,,,,133,,,RTL mend under the freeze; utilization over 52% +- 1 (pending); clock stage 1070 hold buffers; probe of clock gate copies: 0 late registers and 243 hold buffers at the clock stage but DPL-0036 on 11 repair buffers at global route; no sign-off
-r22,2026-12-22,4beffac,detailed route (not finished at the session end),27546,53.42,-0.314,-1.166,0.080,118,,,RTL of b157fff with 90 clock gate copies; clock stage 0 late registers and 243 hold buffers; global route legalizes with a wider window (DPL-0036 cause: wire buffers over the north SRAM row); setup and hold at global route; no sign-off
+r22,2026-12-22,4beffac,detailed route (stopped in pass 16 at 119 markers; no routed database),27546,53.42,-0.314,-1.166,0.080,118,,,RTL of b157fff with 90 clock gate copies; clock stage 0 late registers and 243 hold buffers; global route legalizes with a wider window (DPL-0036 cause: wire buffers over the north SRAM row); setup and hold at global route; no sign-off

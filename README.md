@@ -18,7 +18,7 @@ channel A, channel B along the south edge and the east strip. It is drawn from t
 (commits 2308e82, 0eb3eeb and b157fff; see RTL freeze below). Run r21 took the mended RTL through placement
 (53.42% of the free area, listed as pending) and the clock stage (record in `runs/r21_rtl_mend.rst`). Run r22 (flow
 of commit 4beffac, which copies clock gates by position) took it through the clock stage and global routing into
-detailed routing, but not yet through the ECO stages or sign-off (record in `runs/r22_gate_copies.rst`). Every
+detailed routing, which was stopped in its sixteenth pass at 119 markers, so there is no routed database and no sign-off of it yet (record in `runs/r22_gate_copies.rst`). Every
 layout and sign-off figure below is therefore run r20's, on the RTL before the mend.
 Release 1.1 is commit 2393248, built and judged by run r17
 (record in `runs/r17_release.rst`), with its hand-off folder. The latest sign-off run is r20, the flow of commit
