@@ -18,8 +18,9 @@ channel A, channel B along the south edge and the east strip. It is drawn from t
 (commits 2308e82, 0eb3eeb and b157fff; see RTL freeze below). Run r21 took the mended RTL through placement
 (53.42% of the free area, listed as pending) and the clock stage (record in `runs/r21_rtl_mend.rst`). Run r22 (flow
 of commit 4beffac, which copies clock gates by position) took it through the clock stage and global routing into
-detailed routing, which was stopped in its sixteenth pass at 119 markers, so there is no routed database and no sign-off of it yet (record in `runs/r22_gate_copies.rst`). Every
-layout and sign-off figure below is therefore run r20's, on the RTL before the mend.
+detailed routing, which was stopped in its sixteenth pass at 119 markers, so there is no routed database and no
+sign-off of it yet (record in `runs/r22_gate_copies.rst`). Every layout and sign-off figure below is therefore run
+r20's, on the RTL before the mend.
 Release 1.1 is commit 2393248, built and judged by run r17
 (record in `runs/r17_release.rst`), with its hand-off folder. The latest sign-off run is r20, the flow of commit
 d3d7244 on run r19's route (record in `runs/r20_closure.rst`). The sign-off command gives `SIGNOFF FAIL` for it,
@@ -113,9 +114,9 @@ Each is a row of `signoff/pending`, with its figure and cause.
   locked die-area limits, and the mend under the freeze adds 131 cells at synthesis. The floorplan check prints it
   as open while its row stands in `signoff/pending`.
 - Clock gate copies: a copy of each clock gate for every further 600 um group of its registers is in the clock
-  stage since commit 4beffac. On r22's placement it cut the late registers (over 0.6 ns after the mean) from 496 to
-  0 and the clock stage's hold buffers from 1,070 to 243 (`runs/r22_gate_copies.rst`). Whether it mends the
-  shift-mode port skew above is not known until r22 is routed and signed off.
+  stage since commit 4beffac. In run r22, on r21's placement, it cut the late registers (over 0.6 ns after the
+  mean) from 496 to 0 and the clock stage's hold buffers from 1,070 to 243 (`runs/r22_gate_copies.rst`). Whether it
+  mends the shift-mode port skew above is not known until r22 is routed and signed off.
 
 ## RTL freeze
 
