@@ -321,10 +321,16 @@ Sixteen alignment buffer entries are about 1,500 cells, so ``ALIGN_DEPTH`` (plan
 total by that much either way. It is the sizing parameter, and the count at first synthesis sets it.
 
 The first synthesis, flat, gave 25,011 cells at 32 entries and 26,781 at 48, below the estimate of 30,000 even at the
-largest legal depth, so ``ALIGN_DEPTH`` is 48 and the planned size is corrected to about 27,000 to 29,000 cells rather
-than padded. The current flow gives 26,846 cells, 23,932 without buffers and ties (run r05). The units came out smaller than planned where the plan counted generously (the control
-units, about 2,700 cells against 5,600, and the symbol path, about 8,000 against 11,900) and larger in the alignment
-buffer (about 5,000 cells at 48 entries).
+largest legal depth, so the planned size is corrected to about 27,000 cells rather than padded. The units came out
+smaller than planned where the plan counted generously (the control units, about 2,700 cells against 5,600, and the
+symbol path, about 8,000 against 11,900) and larger in the alignment buffer (about 5,000 cells at 48 entries).
+
+The outline is fixed at the RTL freeze, where the design filled 52% of the free area, and the utilization target is
+52% +- 1 of it. The three fault mends under the freeze (see the README) added about 130 cells, and at 48 entries the
+design then placed 53.42% of the free area (run r21). ``ALIGN_DEPTH`` is therefore 44: the design synthesizes to
+26,967 cells, 24,236 without buffers and ties, and places 52.15% of the free area (run r23). The four entries from 48
+to 44 take 579 cells and 12,000 um2 of cell area at synthesis. A synthesis at 42 entries gave 26,374 cells and
+538,198 um2, about 51.3% with r23's placement buffering added, further from both the 52% and the cell estimate.
 
 Verification
 ------------

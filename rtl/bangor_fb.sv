@@ -6,7 +6,7 @@
 module bangor_fb
   import bangor_fb_pkg::*;
 #(
-  parameter int          ALIGN_DEPTH = 48,
+  parameter int          ALIGN_DEPTH = 44,
   parameter logic [5:0]  RING_NODE   = 6'd1,
   parameter logic [31:0] IDCODE      = 32'h1B2F_0001
 ) (

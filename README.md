@@ -87,7 +87,7 @@ Each is a row of `signoff/pending`, with its figure and cause.
   through about 10.5 ns of logic and wire buffers. Every clock net is routed in r20, so this is the first fair figure
   since r18 (-1.924 ns). ECO round 1 put in 1,032 hold delay cells (r19: 537), because the alignment buffer's clocks
   arrive late (next item).
-- Shift-mode port skew of `core_clk` (2.361 ns at slow against 1.5 ns). Each of the alignment buffer's 48 entries has
+- Shift-mode port skew of `core_clk` (2.361 ns at slow against 1.5 ns). Each of the alignment buffer's entries (48 in r20, 44 now) has
   one clock gate in front of 35 flops, and the placement spreads those flops along channel B by bit position, over
   up to 2.9 mm. Each gate's subtree therefore spans the channel. The fix, clock gates cloned by position or each
   entry's flops kept together, is in the placement or the clock stage and reruns the whole layout.
@@ -110,9 +110,6 @@ Each is a row of `signoff/pending`, with its figure and cause.
   on Metal5 and the top metals, the highest at 827.
 - The shift session's delay cells: the resizer reports fewer cells than the database gains (r20: "14 hold buffers"
   for 181 cells), so the stage lists the cells it finds added, not the message's count.
-- Utilization: 53.42% of the free area in run r21's placement, against 52% +- 1. The outline is fixed by the
-  locked die-area limits, and the mend under the freeze adds 131 cells at synthesis. The floorplan check prints it
-  as open while its row stands in `signoff/pending`.
 - Clock gate copies: a copy of each clock gate for every further 600 um group of its registers is in the clock
   stage since commit 4beffac. In run r22, on r21's placement, it cut the late registers (over 0.6 ns after the
   mean) from 496 to 0 and the clock stage's hold buffers from 1,070 to 243 (`runs/r22_gate_copies.rst`). Whether it
@@ -121,7 +118,7 @@ Each is a row of `signoff/pending`, with its figure and cause.
 ## RTL freeze
 
 The RTL was frozen at commit c49bdc0, and the outline at which its cells filled 52% of the free area,
-3596.64 x 2060.10 um (7,409,438 um2), is now part of the specification's limits. Four changes were made under the
+3596.64 x 2060.10 um (7,409,438 um2), is now part of the specification's limits. Five changes were made under the
 freeze, each for a report:
 
 | Commit | Change | Reason |
@@ -130,6 +127,7 @@ freeze, each for a report:
 | 931bf32, 0333ed5 | the BIST check's last stage (check and expected value) sits in each memory port | run r12: -1.5 ns at global route and -3.280 ns extracted on the BIST broadcast; r11's netlist simulation with slow delays failed BIST |
 | ee633fe | each memory port loads its own stage of the BIST block of its functional enables (`bist_active` or `bist_en`) from the controller's next value | run r16: -5.912 ns at slow from `bist_en_reg` through one shared gate into every macro's `A_MEN` |
 | 2308e82, 0eb3eeb, b157fff | the west port takes no cell for a bank that is still being read, and a commit waits while a frame's first cell is between the port and its write; the ring node sends a position write again after a core reset that caught it crossing; every register that drives a position SRAM's pins through the port mux alone clears on a clock edge | three faults, each shown by a bench case that fails on the RTL before: a commit applied to a frame that had already arrived, an answered position write lost at a core reset, and position SRAM pins moved between clock edges by a core reset |
+| this change | `ALIGN_DEPTH`, the sizing parameter, is 44 (was 48) | after the three mends the design placed 53.42% of the free area against 52% +- 1 in the frozen outline (run r21); at 44 it places 52.15% (run r23) |
 
 All keep every cycle count of the bench (BIST 20,487 cycles, read-path latency 8, 1.000 cycles per carrier). The last one is checked in every
 port by an assertion that compares the stage with `bist_active | bist_en`; it fails on a copy of the RTL whose stage
