@@ -127,7 +127,7 @@ freeze, each for a report:
 | 931bf32, 0333ed5 | the BIST check's last stage (check and expected value) sits in each memory port | run r12: -1.5 ns at global route and -3.280 ns extracted on the BIST broadcast; r11's netlist simulation with slow delays failed BIST |
 | ee633fe | each memory port loads its own stage of the BIST block of its functional enables (`bist_active` or `bist_en`) from the controller's next value | run r16: -5.912 ns at slow from `bist_en_reg` through one shared gate into every macro's `A_MEN` |
 | 2308e82, 0eb3eeb, b157fff | the west port takes no cell for a bank that is still being read, and a commit waits while a frame's first cell is between the port and its write; the ring node sends a position write again after a core reset that caught it crossing; every register that drives a position SRAM's pins through the port mux alone clears on a clock edge | three faults, each shown by a bench case that fails on the RTL before: a commit applied to a frame that had already arrived, an answered position write lost at a core reset, and position SRAM pins moved between clock edges by a core reset |
-| this change | `ALIGN_DEPTH`, the sizing parameter, is 44 (was 48) | after the three mends the design placed 53.42% of the free area against 52% +- 1 in the frozen outline (run r21); at 44 it places 52.15% (run r23) |
+| eca5e7c | `ALIGN_DEPTH`, the sizing parameter, is 44 (was 48) | after the three mends the design placed 53.42% of the free area against 52% +- 1 in the frozen outline (run r21); at 44 it places 52.15% (run r23) |
 
 All keep every cycle count of the bench (BIST 20,487 cycles, read-path latency 8, 1.000 cycles per carrier). The last one is checked in every
 port by an assertion that compares the stage with `bist_active | bist_en`; it fails on a copy of the RTL whose stage
