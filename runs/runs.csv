@@ -18,12 +18,13 @@ r10s,2026-12-20,ff51a42,sign-off of the routed database (final stage from 5_2_ro
 r11,2026-12-20,c49bdc0,sign-off of the routed database (final stage from 5_2_route),27212,52.15,-2.888,-472.7,-3.007,0,,,GRT overflow 0; detailed route 14 passes; select broadcast to the pair registers; power 31.75 and 47.58 mW; IR 0.56 and 0.45%
 r12,2026-12-20,b68215f,ECO stage (final stage and GDS),27025,52.23,-2.613,-202.3,0.050,4,0,,new clock tree without delay gates; BIST expected-value broadcast -3.280 ns extracted; ECO 792 diodes and 3372 nets rerouted (DRT to 0 in over an hour); not signed off
 r14,2026-12-20,83e6190,placement (stopped),27230,53.25,,,,,,,BIST check address staged in every port; placed cells outside the 52% tolerance; RTL trimmed in 0333ed5
-r15,2026-12-20,0333ed5,global route (stopped),27119,52.27,0.050,0.0,,2,,,antenna diodes on the global route: 1234 inserted, next round still running after 45 minutes single-threaded
+r15,2026-12-20,0333ed5,global route (stopped),27119,52.27,0.050,0.0,,2,,,"antenna diodes on the global route: 1234 inserted, next round still running after 45 minutes single-threaded"
 r15b,2026-12-20,3524227,detailed route (0 markers),27119,52.27,-0.710,-3.4,,2,0,,as r15 without the antenna diodes on the global route; detailed route 34 minutes; 304 antenna nets
 r16,2026-12-20,4287785,sign-off (final stage from 5_2_route),27119,52.27,-5.912,-100.4,-0.336,2,0,659364,release 1.0; SIGNOFF FAIL; BIST gating into A_MEN; no ECO stage; scan wiring 5.38%; power 32.28 and 48.45 mW; IR 0.68 and 0.50%; clock slew 115 ps
 r17,2026-12-21,2393248,sign-off (two ECO rounds),27401,52.98,-0.746,-1.853,-0.527,4,0,698194,release 1.1; SIGNOFF OPEN; per-port BIST block stage; rtl passes; shift-mode hold on crossing D pins; 13 antenna nets; 46 slew pins; scan wiring 5.67%; power 32.68 and 48.46 mW; IR 0.63 and 0.49%; netlist checks pass with slow and fast delays
 r18,2026-12-21,61a1b72,sign-off (two ECO rounds; shift-mode session),27401,52.98,-1.924,-4.995,0.021,4,0,,not a release; SIGNOFF OPEN; hold and clock slew pass; port buffers on every input; setup into result_i[0] behind a late leaf and hold delay cells; 22 antenna nets; 95 slew pins; scan wiring 6.16%; power 32.93 and 48.61 mW; IR 0.63 and 0.49%; netlist checks pass with slow and fast delays
-r19,2026-12-21,8858f88,sign-off (clock ECO; two ECO rounds),27401,52.98,-0.138,-0.210,-0.280,4,,,not a release; SIGNOFF FAIL: 15 open nets (clock repeater nets and two or more hold-cell nets); 15 nets with no or partial parasitics (7 clock repeater nets unrouted by the clock ECO) so timing is not fair; shift-mode hold -0.280 ns at typical; built from synthesis on a new machine; 14 antenna nets; 63 slew pins at slow; lvs, drc and later checks not read
+r19,2026-12-21,8858f88,sign-off (clock ECO; two ECO rounds),27401,52.98,-0.138,-0.210,-0.280,4,,,"not a release; SIGNOFF FAIL: 15 open nets (clock repeater nets and two or more hold-cell nets); 15 nets with no or partial parasitics (7 clock repeater nets unrouted by the clock ECO) so timing is not fair; shift-mode hold -0.280 ns at typical; built from synthesis on a new machine; 14 antenna nets; 63 slew pins at slow; lvs, drc and later checks not read"
 r20,2026-12-21,d3d7244,sign-off (clock ECO; two ECO rounds; on r19's route),27401,52.98,-0.356,-0.536,-0.035,4,1,714264,not a release; SIGNOFF FAIL: drc (1 TM1.b marker between net22193 and VSS) and clocks (shift-mode port skew 2.361 ns from the alignment buffer's clock gates) and slack (setup -0.356 ns; hold -0.035 ns at fast on a scan input) and parasitics (only its stale r19 row); every net routed with parasitics; shift-mode crossings pass; 98 slew pins at slow; 14 antenna nets; scan wiring 5.96%; power 33.30 and 48.83 mW; IR 0.64 and 0.49%; netlist checks pass with slow and fast delays
 r21,2026-12-22,b157fff,global route (stopped; no routed database),27546,53.42,,,,133,,,RTL mend under the freeze; utilization over 52% +- 1 (pending); clock stage 1070 hold buffers; probe of clock gate copies: 0 late registers and 243 hold buffers at the clock stage but DPL-0036 on 11 repair buffers at global route; no sign-off
 r22,2026-12-22,4beffac,detailed route (stopped in pass 16 at 119 markers; no routed database),27546,53.42,-0.314,-1.166,0.080,118,,,RTL of b157fff with 90 clock gate copies; clock stage 0 late registers and 243 hold buffers; global route legalizes with a wider window (DPL-0036 cause: wire buffers over the north SRAM row); setup and hold at global route; no sign-off
+r23,2026-12-23,eca5e7c,sign-off (clock ECO; two ECO rounds),26953,52.15,-1.100,-49.78,-0.008,15,0,696628,"not a release; SIGNOFF OPEN (24 passed; open: slack, clocks, electrical, antenna, mutants, each row keyed to its failing items); ALIGN_DEPTH 44; clock gate copies; detailed route 0 markers in 14 passes and 20 minutes; setup -1.100 ns on the read path select fanout tree; hold -0.008 ns at fast on one SRAM BIST address pin; shift-mode port skew 1.547 ns on 1 register; 61 slew pins at slow; 21 antenna nets; scan wiring 6.55%; scan capture comparison fails on 6 bits; power 33.59 and 49.38 mW; IR 0.64 and 0.53%"

@@ -9,111 +9,112 @@ full scan (16 chains) and the memory BIST of all 14 SRAMs. It is built flat in I
 
 ![Layout of Bangor-FB](runs/layout.png)
 
-The picture shows the final layout of run r20: the twelve symbol SRAMs in three rows and the two position SRAMs on the
+The picture shows the final layout of run r23: the twelve symbol SRAMs in three rows and the two position SRAMs on the
 east edge in grey, the standard cells coloured by unit (light grey for buffers, ties and diodes) in the west strip,
 channel A, channel B along the south edge and the east strip. It is drawn from the routed database by
 `scripts/layout_picture.py` in the final stage.
 
 **Not signed off. Release 1.1 is still the hand-off.** The RTL was changed under the freeze to mend three faults
-(commits 2308e82, 0eb3eeb and b157fff; see RTL freeze below). Run r21 took the mended RTL through placement
-(53.42% of the free area, listed as pending) and the clock stage (record in `runs/r21_rtl_mend.rst`). Run r22 (flow
-of commit 4beffac, which copies clock gates by position) took it through the clock stage and global routing into
-detailed routing, which was stopped in its sixteenth pass at 119 markers, so there is no routed database and no
-sign-off of it yet (record in `runs/r22_gate_copies.rst`). Every layout and sign-off figure below is therefore run
-r20's, on the RTL before the mend.
-Release 1.1 is commit 2393248, built and judged by run r17
-(record in `runs/r17_release.rst`), with its hand-off folder. The latest sign-off run is r20, the flow of commit
-d3d7244 on run r19's route (record in `runs/r20_closure.rst`). The sign-off command gives `SIGNOFF FAIL` for it,
-with no release. In r20:
+(commits 2308e82, 0eb3eeb and b157fff) and to set the alignment buffer's depth to 44 entries (commit eca5e7c), which
+brings the placed utilization back to 52.15% (see RTL freeze below). Run r23 laid out that RTL from synthesis with
+the flow of commit 4beffac, which copies clock gates by position, and signed it off (record in
+`runs/r23_depth44.rst`). The sign-off command gives `SIGNOFF OPEN` for it: every miss is a row of `signoff/pending`.
+In r23:
 
-- every signal net is routed and has parasitics (r19: 15 open nets, from the clock ECO stage and the shift-mode
-  session; both are fixed, and each ECO stage now stops on a net without a wire);
-- the shift-mode crossings pass hold (r19: -0.280 ns): the shift session now reads the shift constraints alone, where
-  r19's read them on top of the functional ones and kept their hold false paths;
-- setup at slow misses by 0.356 ns on 3 endpoints, the first fair figure since r18 (-1.924 ns);
-- hold at fast misses by 0.035 ns on 2 endpoints, a scan input into a late chain head;
-- the shift-mode port skew of `core_clk` misses (2.361 ns at slow against 1.5 ns). Each alignment-buffer entry's
-  clock gate drives flops spread over up to 2.9 mm of channel B, which the routed repeater nets now show;
-- one TopMetal1 spacing fault (DRC `TM1.b`, and two markers in the routing check) where one net passes the VSS strap;
-- slew: 98 pins at slow; antennas: 14 nets; the mutant bar is missed (25 of 30 against 26);
-- 20 of the command's checks pass, LVS, the netlist-to-RTL comparison, power and IR drop among them. Every one of
-  the project's netlist checks passes with zero delay and with the final extraction's slow and fast delays; the
-  scan wiring check reads 5.96% against 5%.
+- routing is clean (no open net, no short, no rule marker) and the kit's DRC deck finds nothing;
+- setup at slow misses by 1.100 ns on 137 endpoints in func, capture and bist (r20: -0.356 ns on 3), on the read
+  path's select fanout tree;
+- hold at fast misses by 0.008 ns on one BIST address pin of an SRAM, in every mode;
+- the shift-mode port skew of `core_clk` misses by 0.047 ns on 1 of 140 port registers (r20, without the clock gate
+  copies: 2.361 ns at slow, 5 registers);
+- slew: 61 pins at slow; capacitance: 1 pin at slow; antennas: 21 nets; the mutant bar is missed (25 of 30 against
+  26);
+- 24 of the command's checks pass, LVS, DRC, the netlist-to-RTL comparison, gate simulation, power and IR
+  drop among them. Of the project's netlist checks, X after reset and TAP and BIST pass with zero delay and with the
+  final extraction's slow and fast delays, but the scan check's capture comparison fails at all three (6 bits of one
+  pilot walker queue entry); the scan wiring check reads 6.55% against 5%.
 
-Run r18 (commit 61a1b72, `runs/r18_closure.rst`) and run r19 (commit 8858f88, `runs/r19_closure.rst`) came
-before. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
+Release 1.1 is commit 2393248, built and judged by run r17 (record in `runs/r17_release.rst`), with its hand-off
+folder. Runs r18 to r20 (`runs/r18_closure.rst` to `runs/r20_closure.rst`) signed off the RTL before the mend, and
+runs r21 and r22 (`runs/r21_rtl_mend.rst`, `runs/r22_gate_copies.rst`) took the mended RTL at 48 entries as far as
+placement and detailed routing. Release 1.0 (commit 4287785, run r16, `runs/r16_release.rst`) is superseded.
 
 ## Targets and results
 
-Run r20 is the latest sign-off run (the flow of commit d3d7244 on run r19's route). Run r17 is release 1.1, for
+Run r23 is the latest sign-off run (RTL of commit eca5e7c, flow of commit 4beffac). Run r17 is release 1.1, for
 comparison. Figures are the sign-off command's unless the row says otherwise.
 
-| Target | Specification | r20 (latest run) | r17 (release 1.1) |
+| Target | Specification | r23 (latest run) | r17 (release 1.1) |
 |---|---|---|---|
 | Throughput, sustained 32K | at most 6 cycles per carrier | 1.000 | 1.000 |
 | BIST run, all 14 macros | at most 30,000 core cycles | 20,487 | 20,487 |
 | Read-path latency | at most 8 cycles | 8, held by the checker in the top in every bench run | 8 |
-| Size | about 30,000 cells | 27,401 at synthesis (24,616 without buffers and ties) | the same |
+| Size | about 30,000 cells | 26,953 at synthesis (24,222 without buffers and ties), with 44 alignment-buffer entries | 27,401 with 48 |
 | Outline | 7,405,000 to 7,410,000 um2 | 3596.64 x 2060.10 um, 7,409,438 um2 | the same |
-| Utilization of the free area | 52% | 52.98% placed (project's check, r19's placement) | the same |
-| Scan chains | 16, lengths within one flop | 16 of 313 to 314 flops, 1 lockup latch (project's check) | the same |
-| Scan wiring | under 5% of signal wirelength | 5.96% (project's check, on `5_4_eco`) | 5.67% |
-| Setup, slow corner | closes | -0.356 ns in func, capture and bist (3 endpoints, TNS -0.536 ns, into `result_i[1]`); shift passes | -0.746 ns (8 endpoints) |
-| Setup, typical and fast | closes | pass (+3.000 ns at typical) | pass |
-| Hold | closes | -0.035 ns at fast in every mode (2 endpoints, `scan_in[0]` into a chain head); pass at slow and typical | shift: -0.527 ns at slow, -0.456 ns at fast |
-| Recovery, removal, output hold | close | pass (recovery +1.915 ns at slow) | pass |
-| Clock slew at typical | at most 150 ps | 140.2 ps, pass | 152.4 ps on 2 of 5,420 pins |
-| Port registers' clock skew | within 500 ps of the mean (the command's limit for `core_clk` in shift mode: 1.5 ns) | func, capture and bist: 362 ps at slow, pass; shift, `core_clk`: 2.361 ns at slow, 1.860 ns at typical, 1.506 ns at fast, fail | 313 ps at slow |
-| Slew and capacitance | Liberty's | 98 pins over slew at slow, 66 at typical, 29 at fast (worst 4.548 ns) | 46 and 2; 15 SRAM BIST address pins at fast |
+| Utilization of the free area | 52% | 52.15% placed (project's check) | 52.98% |
+| Scan chains | 16, lengths within one flop | 16 of 304 to 305 flops, 1 lockup latch (project's check) | 16 of 313 to 314 |
+| Scan wiring | under 5% of signal wirelength | 6.55% (project's check, on `5_4_eco`) | 5.67% |
+| Setup, slow corner | closes | -1.100 ns in func, capture and bist (137 endpoints, TNS -49.78 ns, into `u_read_path.pair_cell_held[71]`); shift passes | -0.746 ns (8 endpoints) |
+| Setup, typical and fast | closes | pass (+2.421 ns at typical, +3.643 ns at fast) | pass |
+| Hold | closes | -0.008 ns at fast in every mode (1 endpoint, an SRAM's BIST address pin); pass at slow and typical | shift: -0.527 ns at slow, -0.456 ns at fast |
+| Recovery, removal, output hold | close | pass (recovery +3.476 ns at slow) | pass |
+| Clock slew at typical | at most 150 ps | 115.7 ps, pass | 152.4 ps on 2 of 5,420 pins |
+| Port registers' clock skew | within 500 ps of the mean (the command's limit for `core_clk` in shift mode: 1.5 ns) | func, capture and bist: 377 ps at slow, pass; shift, `core_clk`: 1.547 ns at slow, fail (1 of 140 registers), 1.329 ns at typical and 1.141 ns at fast, pass | 313 ps at slow |
+| Slew and capacitance | Liberty's | 61 pins over slew at slow, 36 at typical, 21 at fast (worst 7.004 ns); 1 pin over capacitance at slow | 46 and 2; 15 SRAM BIST address pins at fast |
 | Port buffers | every digital port | every input and output port is buffered | 36 input ports drive logic directly |
-| Antennas | none | 14 nets | 13 nets |
-| DRC | clean | 1 `TM1.b` marker | clean |
-| LVS, routing | clean | LVS clean; no open net; 2 TopMetal1 spacing markers at the DRC marker | clean |
-| Power, 32K traffic, typical | | 33.30 mW | 32.68 mW |
-| Power, parallel BIST, typical | | 48.83 mW | 48.46 mW |
-| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.64% (VSS) and 0.59% (VDD) on traffic; 0.41% and 0.49% on BIST | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
+| Antennas | none | 21 nets | 13 nets |
+| DRC | clean | clean (862 rules) | clean |
+| LVS, routing | clean | clean; no open net, no short, no rule marker | clean |
+| Power, 32K traffic, typical | | 33.59 mW | 32.68 mW |
+| Power, parallel BIST, typical | | 49.38 mW | 48.46 mW |
+| Static IR drop at the ten pads of each rail | 1.6% at the workload's power | 0.64% (VSS) and 0.60% (VDD) on traffic; 0.38% and 0.53% on BIST | 0.63% (VSS) and 0.57% (VDD) on traffic; 0.40% and 0.49% on BIST |
 | Bench coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | 99.9% lines, 99.4% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 25 of 30 (open), 20 of 20 |
 | Gate simulation, equivalence, crossings, structure | pass | pass | pass |
 | Netlist against RTL | pass | pass | pass |
-| Netlist checks, zero delay: scan shift with RTL capture comparison, X after reset, TAP and BIST | pass | pass | pass |
-| Netlist checks with slow and fast delays | pass | pass at both corners (X, scan, TAP, BIST on good memories and with faults in two macros) | pass at both corners |
+| Netlist checks, zero delay: scan shift with RTL capture comparison, X after reset, TAP and BIST | pass | X, TAP and BIST pass; scan shift passes, its capture comparison fails on 6 bits (open item) | pass |
+| Netlist checks with slow and fast delays | pass | X, TAP and BIST (good memories and faults in two macros) pass at both corners; the scan capture comparison fails on the same 6 bits | pass at both corners |
 
 ## Open items
 
-Each is a row of `signoff/pending`, with its figure and cause.
+Each is a row of `signoff/pending`, with its figure and cause, unless it says otherwise.
 
-- Setup (-0.356 ns at slow, 3 endpoints). The path from `u_output_stage.product_i[9]` into `result_i[1]` runs
-  through about 10.5 ns of logic and wire buffers. Every clock net is routed in r20, so this is the first fair figure
-  since r18 (-1.924 ns). ECO round 1 put in 1,032 hold delay cells (r19: 537), because the alignment buffer's clocks
-  arrive late (next item).
-- Shift-mode port skew of `core_clk` (2.361 ns at slow against 1.5 ns). Each of the alignment buffer's entries (48 in r20, 44 now) has
-  one clock gate in front of 35 flops, and the placement spreads those flops along channel B by bit position, over
-  up to 2.9 mm. Each gate's subtree therefore spans the channel. The fix, clock gates cloned by position or each
-  entry's flops kept together, is in the placement or the clock stage and reruns the whole layout.
-- Hold at fast (-0.035 ns, 2 endpoints): `scan_in[0]` into the chain head `u_read_path.pair_cell_held[96]`, whose
-  clock comes 0.33 ns after the port registers' reference. Round 2 repaired it to +0.1 ns, and its reroute took the
-  rest. A scripted hold ECO on the routed database is planned and not yet written.
-- One TopMetal1 spacing fault (`TM1.b`, and the routing check's two markers at the same place) where `net22193`
-  passes the VSS strap. Both ECO rounds' detailed routes ended at 0 markers. Why the router's check passed it is not
-  known.
-- Slew (98 pins at slow). The worst pins sit on nets of 4.5 to 5 mm of routed wire that one buffer drives across
-  the channels. Round 2 buffers the far loads where they stand, but the trunk to them stays one wire.
-- Antennas (14 nets). They all come from round 2's reroute. An antenna pass after that route stopped with DRT-0352
-  (input route guides are congested), so it was taken out.
+- Setup (-1.100 ns at slow, 137 endpoints, TNS -49.78 ns, in func, capture and bist). The worst path runs from
+  `u_read_path.capture_valid_reg` through the select's fanout tree (six fanout buffers, then a size-4 buffer and a
+  `nor3_2` that each drive a long wire, 1.85 and 1.67 ns) into `u_read_path.pair_cell_held[71]`. Extracted, setup
+  read -1.299 ns before ECO round 1 and -2.856 ns after it: round 1 repairs fanout on placement estimates, which put
+  size-1 fanout buffers on the worst path, and round 2 repairs setup by sizing only (-0.453 ns on its saved
+  parasitics, -1.100 ns after its reroute).
+- Hold at fast (-0.008 ns, 1 endpoint in every mode): `bist_address[1]_reg` into the BIST address pin of the symbol
+  SRAM `b1_m4`. Round 2 repaired hold to its 0.1 ns margin on its saved parasitics, and its reroute took the rest. A
+  scripted hold ECO on the routed database is planned and not yet written.
+- Shift-mode port skew of `core_clk` (1.547 ns at slow against 1.5 ns, 1 of 140 port registers): the alignment
+  buffer's `g_entry[38].stored_word[8]` is clocked at 4.338 ns against a mean of 2.791 ns. The clock gate copies of
+  the clock stage cut this from r20's 2.361 ns and 5 registers; why the one register is late was not read.
+- Slew (61 pins at slow, 36 at typical, 21 at fast) and capacitance (1 pin at slow). The worst nets are long wires
+  that one buffer drives from channel B to channel A: `net22079` has 5,936 um of wire for two loads. The ECO rounds
+  buffer far loads where they stand, but no repeater is made along such a trunk.
+- Antennas (21 nets; r20: 14). They come from round 2's reroute. An antenna pass after that route stopped with
+  DRT-0352 (input route guides are congested) in r18, so it was taken out.
 - Mutants: 25 of 30 against 26. Each of the five survivors changes no port, as an equivalence run on the mutated
   module shows (`make mutant-equiv`; mutant 3 is proved for 32K only, the size that uses it).
-- Scan wiring: 5.96% of the routed signal wire against 5%, after three attempts (r17: 5.67%, r18: 6.16%).
-  The scan enable tree is the largest part, at about twice the Steiner estimate of its sinks.
+- Scan wiring: 6.55% of the routed signal wire against 5% (r20: 5.96%), after three attempts (r17: 5.67%, r18:
+  6.16%). The scan enable tree is the largest part (777 nets, 164.5 mm).
+- The scan check's capture comparison (`make check-scan`, and with slow and fast delays in `make check-netlist-sdf`)
+  fails on r23's final netlist: 6 bits of `u_pilot_unit.u_pilot_walker.queue[3]`, which loads the pilot SRAM's read
+  data, differ from the RTL after the capture. Flush, load and unload of the 16 chains pass. The command's
+  equivalence, netlist-to-RTL and gate-simulation checks pass on the same netlist. The cause is not found: the check
+  sets each macro model's read data to a fixed pattern before the capture, and whether the pilot SRAM reads at the
+  capture edge in one simulation and not in the other was not read. This check last passed on the RTL before the
+  mend (r20). Row `scan_capture`.
 - The stricter antenna deck was run by hand on r17's GDS only (12 minutes), not on a later one. It counts gates
   without a diode below the metal that breaks the ratio. Over 220, it found 9 gates on Metal3, 17 on Metal4 and 37
-  on Metal5 and the top metals, the highest at 827.
-- The shift session's delay cells: the resizer reports fewer cells than the database gains (r20: "14 hold buffers"
-  for 181 cells), so the stage lists the cells it finds added, not the message's count.
-- Clock gate copies: a copy of each clock gate for every further 600 um group of its registers is in the clock
-  stage since commit 4beffac. In run r22, on r21's placement, it cut the late registers (over 0.6 ns after the
-  mean) from 496 to 0 and the clock stage's hold buffers from 1,070 to 243 (`runs/r22_gate_copies.rst`). Whether it
-  mends the shift-mode port skew above is not known until r22 is routed and signed off.
+  on Metal5 and the top metals, the highest at 827. No row.
+- The shift session's delay cells: the resizer reports fewer cells than the database gains (r23: 37 hold buffers in
+  its message for 308 cells in round 2), so the stage lists the cells it finds added, not the message's count. No
+  row.
+- The bench's check that no cell is taken for a bank still being read allows the lead of the largest legal depth,
+  48 entries, where the design has 44, so it is 4 bins looser than the design. No row.
 
 ## RTL freeze
 
