@@ -174,7 +174,7 @@ def rtl_hierarchy(files):
                 instances.append((match.group(2), match.group(1), connections))
         modules[name] = {"file": file_name, "inputs": inputs, "outputs": outputs, "aliases": aliases,
                          "instances": instances, "parameters": parameters, "lows": lows,
-                         "merged": merged}
+                         "merged": merged, "loads": targets}
     # A parameter that some instance overrides has no single value
     for name, (file_name, body) in texts.items():
         for module in modules.values():
@@ -235,7 +235,7 @@ def register_scope(register, modules, top="bangor_fb"):
     return "dut." + register, module
 
 
-def rtl_state(flops, registers_file, captured_file, resets, lows, machines, copies=()):
+def rtl_state(flops, registers_file, captured_file, resets, lows, machines, copies=(), bit_copies=()):
     """Tasks that deposit the loaded state into the RTL registers and write the captured state out.
 
     A flop whose register resets to 1 was built as an inverted flop, since the kit's scan flops reset to 0, so its
@@ -243,7 +243,14 @@ def rtl_state(flops, registers_file, captured_file, resets, lows, machines, copi
     The re-encoded state machines are set to state 0, whose one-hot flop is the inverted one that the load clears.
     A bit that no scan flop carries was removed by synthesis, as unused or constant or merged into an equal bit, so it
     is made unknown, and every RTL register that it reaches captures an unknown and is left out of the comparison.
-    Returns the lines and, for each register, the line numbers that name it, so that compile errors can be traced.
+    One RTL variable can be reached under several names, such as a packed struct and one of its members, or a vector
+    and one of its elements. The load therefore runs in three passes: every reset value is read, then every deposited
+    name is made unknown, and only then are the loaded bits written, each into the variable's present value. A
+    deposit of the whole struct thus cannot turn the bits of a member deposited before it back to unknown.
+    A register that synthesis merged into a register of another module gets its twin's bit after the deposit (see
+    merged_elsewhere).
+    Returns the lines and, for each register, the task and line number of every line that names it, so that compile
+    errors can be traced.
     """
     width = 512
     groups = {}
@@ -251,13 +258,15 @@ def rtl_state(flops, registers_file, captured_file, resets, lows, machines, copi
         if register is not None:
             groups.setdefault(register[0], []).append((index, register[1]))
     count = len(flops)
-    load = ["task automatic load_registers();", f"  logic [{width - 1}:0] value;", "  int low;",
+    load = ["task automatic load_registers();", f"  logic [{width - 1}:0] value;", "  int low;", "  logic copied;",
             f"  logic loaded [0:{count - 1}];", f"  logic reset_flop [0:{count - 1}];",
             f'  $readmemb("{registers_file}", loaded);', f'  $readmemb("{resets}", reset_flop);']
     write = ["task automatic write_registers();", f"  logic [{width - 1}:0] value;", "  int low;",
              f"  logic captured [0:{count - 1}];",
              f"  for (int index = 0; index < {count}; index++) captured[index] = 1'bz;"]
     lines_of = {}
+
+    # Reset values
     for register, bits in groups.items():
         top_bit = max(bit for _, bit in bits)
         if top_bit >= width:
@@ -270,19 +279,40 @@ def rtl_state(flops, registers_file, captured_file, resets, lows, machines, copi
                  f"$display(\"SCAN FAIL: RTL register {register} has no bit {top_bit}\");"]
         load += ["  value = '0;", f"  value = {register};"]
         load += [f"  inverted[{index}] = reset_flop[{index}] && value[{bit} - low] === 1'b1;" for index, bit in bits]
-        load.append("  value = 'x;")
+        lines_of.setdefault(register, []).extend(("load", line) for line in range(first, len(load)))
+
+    # Deposited names unknown
+    load.append("  value = 'x;")
+    for register in groups:
+        lines_of[register].append(("load", len(load)))
+        load.append(f"  {register} = value;")
+
+    # Loaded bits
+    for register, bits in groups.items():
+        low = str(lows.get(register, 0))
+        first = len(load)
+        load += [f"  low = {low};", f"  value = {register};"]
         load += [f"  value[{bit} - low] = loaded[{index}] ^ inverted[{index}];" for index, bit in bits]
         load.append(f"  {register} = value;")
-        lines_of.setdefault(register, []).extend(range(first, len(load)))
+        lines_of[register].extend(("load", line) for line in range(first, len(load)))
+
+    # Captured bits
+    for register, bits in groups.items():
+        low = str(lows.get(register, 0))
         first = len(write)
         write += [f"  low = {low};", f"  value = {register};"]
         write += [f"  captured[{index}] = value[{bit} - low] ^ inverted[{index}];" for index, bit in bits]
-        lines_of[register].extend(range(first, len(write)))
+        lines_of[register].extend(("write", line) for line in range(first, len(write)))
     for register, twin in copies:
-        lines_of.setdefault(register, []).append(len(load))
+        lines_of.setdefault(register, []).append(("load", len(load)))
         load.append(f"  {twin} = {register};")
+    for register, register_low, bit, twin, twin_low, twin_bit in bit_copies:
+        first = len(load)
+        load += [f"  value = {twin};", f"  copied = value[{twin_bit - twin_low}];", f"  value = {register};",
+                 f"  value[{bit - register_low}] = copied;", f"  {register} = value;"]
+        lines_of.setdefault(register, []).extend(("load", line) for line in range(first, len(load)))
     for register in machines:
-        lines_of[register] = [len(load)]
+        lines_of.setdefault(register, []).append(("load", len(load)))
         load.append(f"  if ($isunknown({register})) {register} = '0;")
     load.append("endtask")
     write += [f'  $writememb("{captured_file}", captured);', "endtask"]
@@ -366,7 +396,59 @@ def rtl_files(folder):
     return files
 
 
-def depositable(registers, instances, rtl, modules, work, files, machines):
+# Hierarchical names of RTL variables, with constant indices on their scopes at most
+PLAIN = re.compile(r"dut(\.\w+(\[\d+\])?)*\.\w+")
+
+
+def merged_elsewhere(registers, instances, alias, modules, given):
+    """Bit copies for RTL registers that synthesis merged into an equal register of another module.
+
+    Such a register has no flop of its own and no twin in its module, so the deposit leaves it at its reset value
+    (the output stage's product_valid and the sequencer's stage_valid[6] are an example). Where another register of
+    its module loads a plain copy of it, that register's flop reads the twin's flop in the netlist, through buffers
+    at most, and so names the twin. Registers in given already get a value otherwise and are left alone.
+    Returns (register, low, bit, twin, twin low, twin bit) for each bit found.
+    """
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in ("X", "Y", "Q"):
+                drivers[net] = name
+    register_of = dict(registers)
+    deposited = {register[0][0] for _, register in registers if register is not None}
+    found = {}
+    for name, register in registers:
+        if register is None or not PLAIN.fullmatch(register[0][0]):
+            continue
+        (expression, module), bit = register
+        scope, _, signal = expression.rpartition(".")
+        entry = modules.get(module, {})
+        sources = [value for value in entry.get("loads", {}).get(signal, []) if re.fullmatch(r"\w+", value)
+                   and value in entry.get("loads", {}) and value != signal]
+        # A register inside a generate block can name one of the module's, so only module scopes are taken
+        if len(sources) != 1 or not re.fullmatch(r"dut(\.u_\w+)*", scope):
+            continue
+        merged = f"{scope}.{sources[0]}"
+        if merged in given or any(re.search(rf"{re.escape(merged)}(?![\w.])", other) for other in deposited):
+            continue
+        net = instances[name][1].get("D")
+        while net in alias:
+            net = alias[net]
+        driver = drivers.get(net)
+        while driver is not None and PASS_THROUGH.match(instances[driver][0]):
+            net = instances[driver][1]["A"]
+            while net in alias:
+                net = alias[net]
+            driver = drivers.get(net)
+        twin = register_of.get(driver)
+        if twin is None or not re.match(r"sg13g2_sdf", instances[driver][0]) or not PLAIN.fullmatch(twin[0][0]):
+            continue
+        twin_low = modules.get(twin[0][1], {}).get("lows", {}).get(twin[0][0].split(".")[-1], 0)
+        found[(merged, bit)] = (merged, entry["lows"].get(sources[0], 0), bit, twin[0][0], twin_low, twin[1])
+    return list(found.values())
+
+
+def depositable(registers, instances, alias, rtl, modules, work, files, machines):
     """Drop the registers that the RTL bench cannot deposit, found by compiling it, until it compiles.
 
     A name can lead to a variable that a continuous assignment drives through an expression that the deposit cannot
@@ -376,13 +458,14 @@ def depositable(registers, instances, rtl, modules, work, files, machines):
     models = [*netlist_sim.kit_models(), *netlist_sim.SRAM_MODELS]
     work.mkdir(parents=True, exist_ok=True)
     files_of = {}
+    refused = set()
     for (expression, module), _ in {register for _, register in registers if register is not None}:
         files_of[expression] = modules.get(module, {}).get("file")
     for attempt in range(8):
         plain = [(name, None if register is None else (register[0][0], register[1])) for name, register in registers]
         lows = {}
         for _, register in registers:
-            if register is not None and re.fullmatch(r"dut(\.\w+(\[\d+\])?)*\.\w+", register[0][0]):
+            if register is not None and PLAIN.fullmatch(register[0][0]):
                 lows[register[0][0]] = modules.get(register[0][1], {}).get("lows", {}).get(
                     register[0][0].split(".")[-1], 0)
         # A register that synthesis merged into its twin gets the twin's deposit
@@ -393,7 +476,8 @@ def depositable(registers, instances, rtl, modules, work, files, machines):
             for twin in modules.get(module, {}).get("merged", {}).get(signal, []):
                 if f"{scope}.{twin}" not in deposited and scope.startswith("dut"):
                     copies.append((expression, f"{scope}.{twin}"))
-        declarations, load, write, lines_of = rtl_state(plain, *files, lows, machines, copies)
+        bit_copies = merged_elsewhere(registers, instances, alias, modules, {twin for _, twin in copies} | refused)
+        declarations, load, write, lines_of = rtl_state(plain, *files, lows, machines, copies, bit_copies)
         macros = macro_read_data(instances, lambda name: f"dut.{name}.u_model")
         text = macros + declarations + load + write
         (work / "scan_state.svh").write_text("\n".join(text) + "\n")
@@ -408,12 +492,8 @@ def depositable(registers, instances, rtl, modules, work, files, machines):
         offsets = {"load": first_load, "write": first_load + len(load)}
         line_owner = {}
         for register, lines in lines_of.items():
-            for line in lines:
-                line_owner[line + offsets["load"]] = register
-        for register, lines in lines_of.items():
-            for line in lines:
-                if line + offsets["write"] not in line_owner:
-                    line_owner[line + offsets["write"]] = register
+            for task, line in lines:
+                line_owner[line + offsets[task]] = register
         dropped = set()
         for match in re.finditer(r"scan_state\.svh:(\d+): error", output):
             if int(match.group(1)) in line_owner:
@@ -431,6 +511,7 @@ def depositable(registers, instances, rtl, modules, work, files, machines):
               f"{', '.join(sorted(dropped)[:8])}{' ...' if len(dropped) > 8 else ''}")
         registers = [(name, None if register is not None and register[0][0] in dropped else register)
                      for name, register in registers]
+        refused |= dropped
         machines = [register for register in machines if register not in dropped]
     fail("the RTL bench still does not compile after dropping registers")
 
@@ -520,7 +601,7 @@ def main():
     print(f"{sum(resets)} of {len(flops)} scan flops have a reset")
     machines = sorted(register_scope(name, modules)[0] for name in recoded
                       if any(flop.startswith(f"{name}[") for flop, chain, position in flops))
-    registers, machines = depositable(registers, instances, rtl, modules, rtl_work,
+    registers, machines = depositable(registers, instances, alias, rtl, modules, rtl_work,
                                       (registers_file, captured_file, resets_file), machines)
 
     # Loaded state
