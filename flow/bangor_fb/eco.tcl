@@ -348,12 +348,14 @@ proc place_hold_cells {known_name} {
 # that stay over slew are left to the repair on the extraction below, whose buffers stand next to their loads.
 global_route -start_incremental
 if {$round == 1} {
-  # Nets of the paths that miss setup on the extraction are left out of this repair. Placement estimates read such a
-  # path 1.9 ns better than extraction (run r23: +0.576 ns against -1.299 ns before round 1), and the fanout buffers
-  # that repair_design put on the read path's select tree there, sized for nets of no wire, took it to -2.856 ns
-  # after round 1's reroute. Their drivers are sized on the extraction below instead.
+  # Nets of the paths within 1 ns of missing setup on the extraction are left out of this repair, and it buffers
+  # with size 4 and up. Placement estimates read the worst path 1.9 ns better than extraction (run r23: +0.576 ns
+  # against -1.299 ns before round 1). The size-1 fanout buffers that repair_design put on the read path's select
+  # tree took it to -2.856 ns after r23's round 1; with the failing paths' nets left out but size-1 buffers allowed,
+  # three of them on a path that had passed took it to -3.003 ns after round 1 (first start of run r24). The nets
+  # left out are repaired on the extraction below, by sizing their drivers.
   set protected {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 1.0] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
@@ -363,7 +365,7 @@ if {$round == 1} {
     }
   }
   if {[dict size $protected]} { set_dont_touch [dict values $protected] }
-  puts "ECO round $round: [dict size $protected] nets on failing setup paths left out of repair_design"
+  puts "ECO round $round: [dict size $protected] nets of paths within 1 ns of missing setup left out of repair_design"
   estimate_parasitics -placement
   set ports_before [llength [$block getInsts]]
   buffer_ports -inputs -buffer_cell sg13g2_buf_4
@@ -388,7 +390,9 @@ if {$round == 1} {
     incr output_buffers
   }
   puts "ECO round $round: $output_buffers output port buffers"
+  set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_buf_2]
   repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   if {[dict size $protected]} { unset_dont_touch [dict values $protected] }
   read_saved_parasitics ${name}_before
 }
