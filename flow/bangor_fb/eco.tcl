@@ -51,6 +51,28 @@ if {$round in {1 2}} {
 set clock_nets [clock_tree_nets]
 puts "ECO round $round: [dict size $clock_nets] clock nets"
 
+# Nets of the paths whose setup slack at slow is under a limit on the extraction, as a dict of name to net
+proc near_critical_nets {slack_max clock_nets} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_max] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} continue
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return $nets
+}
+# Nets within 1 ns of missing setup are left out of round 1's repair on placement estimates, and nets within 0.5 ns
+# out of every round's hold repair (the limit of the shift session's list). The hold repair judges setup on the
+# saved parasitics, where its own new nets have no wire: the first start of run r24's round 2 read its worst path
+# with a size-1 delay cell of round 1 at the read path's capture_valid register, 1.02 ns of a -2.384 ns path.
+set setup_nets [near_critical_nets 1.0 $clock_nets]
+set hold_kept [near_critical_nets 0.5 $clock_nets]
+puts "ECO round $round: [dict size $setup_nets] nets within 1 ns and [dict size $hold_kept] within 0.5 ns of missing setup"
+
 # Antenna diodes, judged on the routed wires
 # Diodes only: jumper insertion rewrites the wires of routed nets that no cell change marks, and left diagonal
 # segments that stopped the detailed router (DRT-1010, run r10). Rounds 2 and 3 keep no diode on a clock net, since
@@ -348,24 +370,14 @@ proc place_hold_cells {known_name} {
 # that stay over slew are left to the repair on the extraction below, whose buffers stand next to their loads.
 global_route -start_incremental
 if {$round == 1} {
-  # Nets of the paths within 1 ns of missing setup on the extraction are left out of this repair, and it buffers
-  # with size 4 and up. Placement estimates read the worst path 1.9 ns better than extraction (run r23: +0.576 ns
+  # Nets of the paths within 1 ns of missing setup on the extraction (above) are left out of this repair, and it
+  # buffers with size 4 and up. Placement estimates read the worst path 1.9 ns better than extraction (run r23: +0.576 ns
   # against -1.299 ns before round 1). The size-1 fanout buffers that repair_design put on the read path's select
   # tree took it to -2.856 ns after r23's round 1; with the failing paths' nets left out but size-1 buffers allowed,
   # three of them on a path that had passed took it to -3.003 ns after round 1 (first start of run r24). The nets
   # left out are repaired on the extraction below, by sizing their drivers.
-  set protected {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 1.0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} continue
-      dict set protected [get_full_name $net] $net
-    }
-  }
+  set protected $setup_nets
   if {[dict size $protected]} { set_dont_touch [dict values $protected] }
-  puts "ECO round $round: [dict size $protected] nets of paths within 1 ns of missing setup left out of repair_design"
   estimate_parasitics -placement
   set ports_before [llength [$block getInsts]]
   buffer_ports -inputs -buffer_cell sg13g2_buf_4
@@ -403,7 +415,9 @@ repair_clock_slew $clock_nets
 # with a margin for the reroute
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 buffer_weak_drivers $clock_nets
+if {[dict size $hold_kept]} { set_dont_touch [dict values $hold_kept] }
 repair_timing -hold -hold_margin 0.1
+if {[dict size $hold_kept]} { unset_dont_touch [dict values $hold_kept] }
 place_hold_cells before
 
 # Only new and resized cells move
