@@ -89,7 +89,7 @@ $(BUILD)/3_1_place_global.odb: $(STAMPS)/place.sha
 	$(OPENROAD) $(FLOW)/place.tcl 2>&1 | tee $(LOGS)/3_1_place_global.log
 
 $(STAMPS)/scan.sha: $(BUILD)/3_1_place_global.odb FORCE
-	$(call stamp,$< $(FLOW)/scan.tcl $(FLOW)/scan_enable.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
+	$(call stamp,$< $(FLOW)/scan.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
 
 $(BUILD)/3_2_scan.odb: $(STAMPS)/scan.sha
 	$(OPENROAD) $(FLOW)/scan.tcl 2>&1 | tee $(LOGS)/3_2_scan.log
@@ -102,7 +102,7 @@ $(BUILD)/3_3_place_detail.odb: $(STAMPS)/detail_place.sha
 
 # Clock tree, routing, GDS
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_5_eco.odb
+route: $(BUILD)/5_4_eco.odb
 gds: $(BUILD)/6_final.gds
 
 $(STAMPS)/clock.sha: $(BUILD)/3_3_place_detail.odb FORCE
@@ -120,8 +120,8 @@ $(STAMPS)/route.sha: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha
 	BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) openroad -no_init -exit $(FLOW)/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Antenna diodes and timing repair on the routed database, in three rounds: each repairs what the one before it
-# and its reroute left. Each reroutes, so each gets the routing threads.
+# Antenna diodes and timing repair on the routed database, in two rounds: the second repairs what the first one's
+# reroute moved. Each reroutes, so each gets the routing threads.
 ECO = BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) openroad -no_init -exit
 
 # Clock branch repeaters on the routed tree, routed again before the rounds extract it
@@ -133,13 +133,11 @@ $(BUILD)/5_2_clock.odb: $(STAMPS)/clock_eco.sha
 	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_NAME=5_2_clock_before $(ECO) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_2_clock.log
 	$(ECO) $(FLOW)/clock_eco.tcl 2>&1 | tee -a $(LOGS)/5_2_clock.log
 
-# Round 1 starts from the scan enable tree, built again in a session of its own
 $(STAMPS)/eco.sha: $(BUILD)/5_2_clock.odb FORCE
-	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW)/eco_scan.tcl $(FLOW)/scan_enable.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
+	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 	EXTRACT_DB=$(BUILD)/5_2_clock.odb EXTRACT_NAME=5_3_eco_before $(ECO) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
-	$(ECO) $(FLOW)/eco_scan.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log
 	ECO_ROUND=1 $(ECO) $(FLOW)/eco.tcl 2>&1 | tee -a $(LOGS)/5_3_eco.log
 
 # Round 2 starts with the shift mode's hold repair, which reads its own constraints in a session of its own, after
@@ -153,16 +151,8 @@ $(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.sha
 	ECO_SHIFT_STEP=repair $(ECO) $(FLOW)/eco_shift.tcl 2>&1 | tee -a $(LOGS)/5_4_eco.log
 	ECO_ROUND=2 $(ECO) $(FLOW)/eco.tcl 2>&1 | tee -a $(LOGS)/5_4_eco.log
 
-# Round 3 repairs on the extraction of round 2's reroute
-$(STAMPS)/eco3.sha: $(BUILD)/5_4_eco.odb FORCE
-	$(call stamp,$< $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),)
-
-$(BUILD)/5_5_eco.odb: $(STAMPS)/eco3.sha
-	EXTRACT_DB=$(BUILD)/5_4_eco.odb EXTRACT_NAME=5_5_eco_before $(ECO) $(FLOW)/extract.tcl 2>&1 | tee $(LOGS)/5_5_eco.log
-	ECO_ROUND=3 $(ECO) $(FLOW)/eco.tcl 2>&1 | tee -a $(LOGS)/5_5_eco.log
-
 # FINAL_FROM=5_2_route takes the routed database to the final stage without the ECO stage
-FINAL_FROM ?= 5_5_eco
+FINAL_FROM ?= 5_4_eco
 $(STAMPS)/final.sha: $(BUILD)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$< $(FLOW)/final.tcl $(FLOW_LIBRARY) $(CONSTRAINTS),FINAL_FROM=$(FINAL_FROM))
 

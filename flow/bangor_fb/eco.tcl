@@ -1,21 +1,18 @@
-# Antenna diodes and timing repair on the routed database, with extracted parasitics, in three rounds
+# Antenna diodes and timing repair on the routed database, with extracted parasitics, in two rounds
 # Round 1 (5_2_route to 5_3_eco) puts in the antenna diodes and repairs setup, hold and electrical limits. Its
 # reroute moves the clock nets that take diodes: on run r16's route, 32 diodes on one branch net added 0.6 ns to the
 # delay gates behind it, and the hold that round 1 had repaired came back at -0.48 ns at the fast corner. Round 2
 # (5_3_eco to 5_4_eco) extracts the rerouted layout again and repairs what is left, and puts no diode on a clock
 # net. On r16's route the two rounds left hold at +0.31 ns at slow and +0.06 ns at fast, and 11 antenna nets.
 # Round 2 starts from the shift-mode hold repair of eco_shift.tcl, which runs on 5_3_eco in a session of its own and
-# lists the cells that it adds. Round 1 starts from the scan enable tree of eco_scan.tcl, built again in a session of
-# its own on 5_2_clock, the routed database with the clock branch repeaters of clock_eco.tcl. Round 3 (5_4_eco to
-# 5_5_eco) repeats round 2's repair on the extraction of round 2's reroute, which in run r23 left 21 nets over the
-# antenna ratio, a size-4 buffer over its capacitance limit and 1.1 ns of setup that nothing after it repaired; its
-# own reroute takes fewer nets, so it leaves less behind.
+# lists the cells that it adds. Round 1 starts from 5_2_clock, the routed database with the clock branch repeaters
+# of clock_eco.tcl.
 source flow/bangor_fb/setup.tcl
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
-if {$round ni {1 2 3}} { flow_error "ECO_ROUND must be 1, 2 or 3, not $round" }
-set from [dict get {1 5_3_eco_scan 2 5_4_eco_shift 3 5_4_eco} $round]
-set name [dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco} $round]
+if {$round ni {1 2}} { flow_error "ECO_ROUND must be 1 or 2, not $round" }
+set from [dict get {1 5_2_clock 2 5_4_eco_shift} $round]
+set name [dict get {1 5_3_eco 2 5_4_eco} $round]
 load_stage $build/$from.odb
 set started [clock seconds]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -31,52 +28,27 @@ read_saved_parasitics ${name}_before
 report_stage_timing ${name}_before
 report_corners
 
-# Cells and clock nets before repair; the new cells of the session before the round (the scan enable tree before
-# round 1, the shift-mode hold repair before round 2) count as new
+# Cells and clock nets before repair; the shift session's new cells count as new
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set session_cells {}
-if {$round in {1 2}} {
-  set cells_file [dict get {1 5_3_eco_scan.cells 2 5_4_eco_shift.cells} $round]
-  set file [open $build/$cells_file]
-  set session_cells [split [string trim [read $file]] "\n"]
+if {$round == 2} {
+  set file [open $build/5_4_eco_shift.cells]
+  set shift_cells [split [string trim [read $file]] "\n"]
   close $file
-  foreach inst_name $session_cells {
-    if {![info exists before($inst_name)]} { flow_error "$cells_file names $inst_name, which is not in the database" }
+  foreach inst_name $shift_cells {
+    if {![info exists before($inst_name)]} { flow_error "5_4_eco_shift.cells names $inst_name, which is not in the database" }
     unset before($inst_name)
   }
-  puts "ECO round $round: [llength $session_cells] cells from $cells_file"
+  puts "ECO round $round: [llength $shift_cells] cells from the shift-mode hold repair"
 }
 set clock_nets [clock_tree_nets]
 puts "ECO round $round: [dict size $clock_nets] clock nets"
 
-# Nets of the paths whose setup slack at slow is under a limit on the extraction, as a dict of name to net
-proc near_critical_nets {slack_max clock_nets} {
-  set nets {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_max] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} continue
-      dict set nets [get_full_name $net] $net
-    }
-  }
-  return $nets
-}
-# Nets within 1 ns of missing setup are left out of round 1's repair on placement estimates, and nets within 0.5 ns
-# out of every round's hold repair (the limit of the shift session's list). The hold repair judges setup on the
-# saved parasitics, where its own new nets have no wire: the first start of run r24's round 2 read its worst path
-# with a size-1 delay cell of round 1 at the read path's capture_valid register, 1.02 ns of a -2.384 ns path.
-set setup_nets [near_critical_nets 1.0 $clock_nets]
-set hold_kept [near_critical_nets 0.5 $clock_nets]
-puts "ECO round $round: [dict size $setup_nets] nets within 1 ns and [dict size $hold_kept] within 0.5 ns of missing setup"
-
 # Antenna diodes, judged on the routed wires
 # Diodes only: jumper insertion rewrites the wires of routed nets that no cell change marks, and left diagonal
-# segments that stopped the detailed router (DRT-1010, run r10). Rounds 2 and 3 keep no diode on a clock net, since
-# the clock tree was judged on round 1's reroute.
+# segments that stopped the detailed router (DRT-1010, run r10). Round 2 keeps no diode on a clock net, since
+# nothing after it would see the clock move.
 proc remove_clock_diodes {known_name clock_nets} {
   upvar $known_name known
   set removed 0
@@ -97,7 +69,7 @@ proc remove_clock_diodes {known_name clock_nets} {
 
 remove_fillers
 repair_antennas -ratio_margin 10 -diode_only
-if {$round >= 2} { remove_clock_diodes before $clock_nets }
+if {$round == 2} { remove_clock_diodes before $clock_nets }
 
 # Electrical limits
 # Round 1 buffers the long nets on placement estimates and reads the extracted parasitics again: the resizer gives
@@ -370,14 +342,6 @@ proc place_hold_cells {known_name} {
 # that stay over slew are left to the repair on the extraction below, whose buffers stand next to their loads.
 global_route -start_incremental
 if {$round == 1} {
-  # Nets of the paths within 1 ns of missing setup on the extraction (above) are left out of this repair, and it
-  # buffers with size 4 and up. Placement estimates read the worst path 1.9 ns better than extraction (run r23: +0.576 ns
-  # against -1.299 ns before round 1). The size-1 fanout buffers that repair_design put on the read path's select
-  # tree took it to -2.856 ns after r23's round 1; with the failing paths' nets left out but size-1 buffers allowed,
-  # three of them on a path that had passed took it to -3.003 ns after round 1 (first start of run r24). The nets
-  # left out are repaired on the extraction below, by sizing their drivers.
-  set protected $setup_nets
-  if {[dict size $protected]} { set_dont_touch [dict values $protected] }
   estimate_parasitics -placement
   set ports_before [llength [$block getInsts]]
   buffer_ports -inputs -buffer_cell sg13g2_buf_4
@@ -402,10 +366,7 @@ if {$round == 1} {
     incr output_buffers
   }
   puts "ECO round $round: $output_buffers output port buffers"
-  set_dont_use [concat $dont_use sg13g2_buf_1 sg13g2_buf_2]
   repair_design -slew_margin 20 -cap_margin 20
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-  if {[dict size $protected]} { unset_dont_touch [dict values $protected] }
   read_saved_parasitics ${name}_before
 }
 repair_electrical $clock_nets
@@ -415,9 +376,7 @@ repair_clock_slew $clock_nets
 # with a margin for the reroute
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 buffer_weak_drivers $clock_nets
-if {[dict size $hold_kept]} { set_dont_touch [dict values $hold_kept] }
 repair_timing -hold -hold_margin 0.1
-if {[dict size $hold_kept]} { unset_dont_touch [dict values $hold_kept] }
 place_hold_cells before
 
 # Only new and resized cells move
@@ -451,34 +410,6 @@ dict for {inst_name location} $wanted {
   }
 }
 puts "ECO round $round: $far_moves new or resized cells moved more than 50 um by legalizing"
-
-# Resized cells that legalizing took away
-# A stronger size is wider, and where the rows around a cell are full, legalizing takes it to the nearest gap: in run
-# r23, round 2's setup sizing read -0.453 ns on the saved parasitics, three size-16 buffers moved 126 to 150 um, and
-# the round's extraction read -1.100 ns. A resized cell that moved more than 30 um goes back to its size and place
-# before the round, and is legalized again with every other cell fixed.
-set reverted {}
-dict for {inst_name location} $wanted {
-  if {![info exists before($inst_name)]} continue
-  set inst [$block findInst $inst_name]
-  lassign [lindex $before($inst_name) 1] x0 y0
-  lassign [$inst getLocation] x y
-  if {abs($x - $x0) + abs($y - $y0) <= 30 * [$block getDbUnitsPerMicron]} continue
-  if {![$inst swapMaster [[ord::get_db] findMaster [lindex $before($inst_name) 0]]]} { flow_error "cannot give $inst_name its size back" }
-  $inst setLocation $x0 $y0
-  lappend reverted $inst
-}
-if {[llength $reverted]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst in $reverted || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement -max_displacement {1500 750}
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-puts "ECO round $round: [llength $reverted] resized cells moved more than 30 um given their size and place back"
 
 # Hold cells that legalizing took away from their loads
 # Where the rows next to a hold cell's loads are full, legalizing takes it 50 to 130 um away (81 cells when round 2
@@ -532,20 +463,17 @@ dict for {net_name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO round $round: [dict size $touched] nets to route again, $touched_clocks of them clock nets"
-# The session before the round made its cells outside any incremental global route, and the router does not take
-# every net made before the window starts: in run r19, 8 of the 82 nets on the outputs of the shift session's cells
-# got no guide and kept no wire to the end. Moving the cells inside the window was not enough (a probe on r19's
-# database: 41 of 82 nets without guides); each such net made again inside the window was routed (0 of 82). A net of
-# such a cell with no wire and no guide is therefore made again here under its own name, with the same pins. In round
-# 1 every net of the scan enable tree's buffers is made again, guides or not: the port's net keeps the guides of its
-# route to the old tree's root.
-if {[llength $session_cells]} {
+# The shift session made its cells outside any incremental global route, and the router does not take every net
+# made before the window starts: in run r19, 8 of the 82 nets on the outputs of its cells got no guide and kept no
+# wire to the end. Moving the cells inside the window was not enough (a probe on r19's database: 41 of 82 nets
+# without guides); each such net made again inside the window was routed (0 of 82). A net of a shift cell with no
+# wire and no guide is therefore made again here under its own name, with the same pins.
+if {$round == 2} {
   set renewed 0
-  foreach inst_name $session_cells {
+  foreach inst_name $shift_cells {
     foreach iterm [[$block findInst $inst_name] getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} continue
-      if {$round != 1 && [llength [$net getGuides]]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
       set net_name [$net getName]
       set new [odb::dbNet_create $block ${net_name}_renewed]
       $new setSigType [$net getSigType]
@@ -563,7 +491,7 @@ if {[llength $session_cells]} {
       incr renewed
     }
   }
-  puts "ECO round $round: $renewed nets of the session's cells made again inside the incremental route"
+  puts "ECO round $round: $renewed nets of the shift session's cells made again inside the incremental route"
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$name.congestion.rpt
 set unguided {}
