@@ -28,3 +28,4 @@ r20,2026-12-21,d3d7244,sign-off (clock ECO; two ECO rounds; on r19's route),2740
 r21,2026-12-22,b157fff,global route (stopped; no routed database),27546,53.42,,,,133,,,RTL mend under the freeze; utilization over 52% +- 1 (pending); clock stage 1070 hold buffers; probe of clock gate copies: 0 late registers and 243 hold buffers at the clock stage but DPL-0036 on 11 repair buffers at global route; no sign-off
 r22,2026-12-22,4beffac,detailed route (stopped in pass 16 at 119 markers; no routed database),27546,53.42,-0.314,-1.166,0.080,118,,,RTL of b157fff with 90 clock gate copies; clock stage 0 late registers and 243 hold buffers; global route legalizes with a wider window (DPL-0036 cause: wire buffers over the north SRAM row); setup and hold at global route; no sign-off
 r23,2026-12-23,eca5e7c,sign-off (clock ECO; two ECO rounds),26953,52.15,-1.100,-49.78,-0.008,15,0,696628,"not a release; SIGNOFF OPEN (24 passed; open: slack, clocks, electrical, antenna, mutants, each row keyed to its failing items); ALIGN_DEPTH 44; clock gate copies; detailed route 0 markers in 14 passes and 20 minutes; setup -1.100 ns on the read path select fanout tree; hold -0.008 ns at fast on one SRAM BIST address pin; shift-mode port skew 1.547 ns on 1 register; 61 slew pins at slow; 21 antenna nets; scan wiring 6.55%; scan capture comparison fails on 6 bits; power 33.59 and 49.38 mW; IR 0.64 and 0.53%"
+r24,2026-12-23,196166e,sign-off of ECO round 2 on r23's routed database (third start; round 3 stopped; flow not kept),26953,52.15,-1.025,-32.9,0.033,,1,694402,"not kept (flow taken out in a092e33); SIGNOFF FAIL (19 passed; failed routing, drc, lvs, parasitics, slack, clocks, electrical): one open net (u_read_path.u_read_interleaver.queue[2][9]) and one TM1.b marker; scan enable tree built again (726 nets, 125.1 mm; scan wiring 5.65%); 13 antenna nets; hold pass; slew 84 pins at slow; capacitance 2 pins; recovery -0.021 ns in shift and capture; round 3 stopped with signal 11 in repair_antennas"

@@ -30,9 +30,14 @@ In r23:
 - slew: 61 pins at slow; capacitance: 1 pin at slow; antennas: 21 nets; the mutant bar is missed (25 of 30 against
   26);
 - 24 of the command's checks pass, LVS, DRC, the netlist-to-RTL comparison, gate simulation, power and IR
-  drop among them. Of the project's netlist checks, X after reset and TAP and BIST pass with zero delay and with the
-  final extraction's slow and fast delays, but the scan check's capture comparison fails at all three (6 bits of one
-  pilot walker queue entry); the scan wiring check reads 6.55% against 5%.
+  drop among them. The project's netlist checks pass with zero delay and with the final extraction's slow and fast
+  delays: scan shift with its capture comparison (the check of commit a60b665, which mends how it loaded the RTL's
+  state), X after reset, and TAP and BIST. The scan wiring check reads 6.55% against 5%.
+
+Run r24 (record in `runs/r24_eco_rounds.rst`) ran the ECO stage again on r23's routed database with the scan enable
+tree built anew and a changed repair order. It cut the scan wiring to 5.65% and the antennas to 13 nets and closed
+hold, but its round 2 left an open net and more slew, capacitance and recovery misses, so its flow was taken out
+again (commit a092e33) and its database is not the design's.
 
 Release 1.1 is commit 2393248, built and judged by run r17 (record in `runs/r17_release.rst`), with its hand-off
 folder. Runs r18 to r20 (`runs/r18_closure.rst` to `runs/r20_closure.rst`) signed off the RTL before the mend, and
@@ -72,8 +77,8 @@ comparison. Figures are the sign-off command's unless the row says otherwise.
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | 25 of 30 (open), 20 of 20 |
 | Gate simulation, equivalence, crossings, structure | pass | pass | pass |
 | Netlist against RTL | pass | pass | pass |
-| Netlist checks, zero delay: scan shift with RTL capture comparison, X after reset, TAP and BIST | pass | X, TAP and BIST pass; scan shift passes, its capture comparison fails on 6 bits (open item) | pass |
-| Netlist checks with slow and fast delays | pass | X, TAP and BIST (good memories and faults in two macros) pass at both corners; the scan capture comparison fails on the same 6 bits | pass at both corners |
+| Netlist checks, zero delay: scan shift with RTL capture comparison, X after reset, TAP and BIST | pass | pass (scan check of a60b665: 3,598 of 4,879 flops compared) | pass |
+| Netlist checks with slow and fast delays | pass | pass at both corners: X, scan shift with its capture comparison (check of a60b665), TAP and BIST with good memories and with faults in two macros | pass at both corners |
 
 ## Open items
 
@@ -84,7 +89,12 @@ Each is a row of `signoff/pending`, with its figure and cause, unless it says ot
   `nor3_2` that each drive a long wire, 1.85 and 1.67 ns) into `u_read_path.pair_cell_held[71]`. Extracted, setup
   read -1.299 ns before ECO round 1 and -2.856 ns after it: round 1 repairs fanout on placement estimates, which put
   size-1 fanout buffers on the worst path, and round 2 repairs setup by sizing only (-0.453 ns on its saved
-  parasitics, -1.100 ns after its reroute).
+  parasitics, -1.100 ns after its reroute). The rounds judge their own repairs on saved parasitics in which every
+  net that they make has no wire: OpenSTA's `read_spef` drops all parasitics before it reads, so no estimate stays
+  on the new nets (probe in run r24). In r24, leaving the near-critical nets out of round 1's estimate-based repair
+  and out of the hold repair gave -1.025 ns after round 2 (TNS -32.9 ns), the worst path then through two gates
+  without a stronger size on long wires (`nand2_2`, 2.70 ns, and `xnor2_1`, 1.52 ns); that flow is not kept (see
+  the status above).
 - Hold at fast (-0.008 ns, 1 endpoint in every mode): `bist_address[1]_reg` into the BIST address pin of the symbol
   SRAM `b1_m4`. Round 2 repaired hold to its 0.1 ns margin on its saved parasitics, and its reroute took the rest. A
   scripted hold ECO on the routed database is planned and not yet written.
@@ -95,18 +105,16 @@ Each is a row of `signoff/pending`, with its figure and cause, unless it says ot
   that one buffer drives from channel B to channel A: `net22079` has 5,936 um of wire for two loads. The ECO rounds
   buffer far loads where they stand, but no repeater is made along such a trunk.
 - Antennas (21 nets; r20: 14). They come from round 2's reroute. An antenna pass after that route stopped with
-  DRT-0352 (input route guides are congested) in r18, so it was taken out.
+  DRT-0352 (input route guides are congested) in r18, so it was taken out. In r24 a third round's `repair_antennas`
+  stopped with signal 11 on round 2's database, whose diode names have gaps where round 2 took diodes off clock nets;
+  the reading that a new diode's name was already taken was not verified.
 - Mutants: 25 of 30 against 26. Each of the five survivors changes no port, as an equivalence run on the mutated
   module shows (`make mutant-equiv`; mutant 3 is proved for 32K only, the size that uses it).
 - Scan wiring: 6.55% of the routed signal wire against 5% (r20: 5.96%), after three attempts (r17: 5.67%, r18:
-  6.16%). The scan enable tree is the largest part (777 nets, 164.5 mm).
-- The scan check's capture comparison (`make check-scan`, and with slow and fast delays in `make check-netlist-sdf`)
-  fails on r23's final netlist: 6 bits of `u_pilot_unit.u_pilot_walker.queue[3]`, which loads the pilot SRAM's read
-  data, differ from the RTL after the capture. Flush, load and unload of the 16 chains pass. The command's
-  equivalence, netlist-to-RTL and gate-simulation checks pass on the same netlist. The cause is not found: the check
-  sets each macro model's read data to a fixed pattern before the capture, and whether the pilot SRAM reads at the
-  capture edge in one simulation and not in the other was not read. This check last passed on the RTL before the
-  mend (r20). Row `scan_capture`.
+  6.16%). The scan enable tree is the largest part (777 nets, 164.5 mm). The clock stage's gate copies join the
+  enable net of the gate that they copy, and the repair before routing buffers those nets across the die (48 fanout
+  buffers' nets, 30.5 mm in r23). The tree built again from its sinks on the routed database came to 726 nets and
+  125.1 mm, and the share to 5.65% (run r24, not kept).
 - The stricter antenna deck was run by hand on r17's GDS only (12 minutes), not on a later one. It counts gates
   without a diode below the metal that breaks the ratio. Over 220, it found 9 gates on Metal3, 17 on Metal4 and 37
   on Metal5 and the top metals, the highest at 827. No row.
@@ -115,6 +123,12 @@ Each is a row of `signoff/pending`, with its figure and cause, unless it says ot
   row.
 - The bench's check that no cell is taken for a bank still being read allows the lead of the largest legal depth,
   48 entries, where the design has 44, so it is 4 bins looser than the design. No row.
+- The scan check's capture comparison leaves out every flop whose RTL value is unknown after the capture, but the
+  RTL's `case` and `if` turn an unknown into a known value, so an unknown that the deposit left can show as a wrong
+  bit, or match by chance, rather than as an unknown. The check's miss on r23 came that way. Simulating the RTL twice,
+  with the unknown bits at 0 and at 1, and leaving out the flops that differ would close it; that is not written.
+  Four registers still cannot be deposited and are loaded with their reset value (`u_bist_controller.phase`,
+  `u_bookkeeping.bank_config`, the write interleaver's `restart_fft_size`, `u_ring_node.commit_table`). No row.
 
 ## RTL freeze
 
